@@ -1,0 +1,257 @@
+Herford-SRCH interface
+======================
+
+The searcher ``srch`` takes one clock, ``clk_core``, and one reset, ``rst_n``. Every
+port is sampled or driven on the rising edge of ``clk_core``. This document gives what
+is seen at the ports, cycle for cycle, so that a testbench and a model can be written
+from it alone. Edges are counted as rising edges of ``clk_core``; "after edge t" means
+in the clock cycle that follows edge t. A transfer on a stream happens at an edge at
+which both TVALID and TREADY are high.
+
+Ports
+-----
+
+========================= ===== ===== ============================================================
+Port                      Dir   Width Function
+========================= ===== ===== ============================================================
+``clk_core``              in    1     Clock, 122.88 MHz in function, 20 MHz in scan shift
+``rst_n``                 in    1     Reset, asserted low, asynchronous assertion, synchronized release
+``s_fe_tdata``            in    16    Front-end stream: a packet word, or a sample {Q[7:0], I[7:0]}
+``s_fe_tvalid``           in    1     Front-end stream valid
+``s_fe_tlast``            in    1     Last word of a packet
+``s_fe_tready``           out   1     Front-end stream ready, from a register
+``m_dsp_tdata``           out   32    One ranked record, from a register
+``m_dsp_tvalid``          out   1     Record valid, from a register
+``m_dsp_tlast``           out   1     Last record of the wake, from a register
+``m_dsp_tready``          in    1     DSP ready
+``scan_en``               in    1     Scan shift enable, also the test enable of every clock gate
+``scan_mode``             in    1     Static test mode: reset bypass, SRAM enables held off
+``scan_in[15:0]``         in    16    Scan chain inputs
+``scan_out[15:0]``        out   16    Scan chain outputs
+========================= ===== ===== ============================================================
+
+In function ``scan_en`` and ``scan_mode`` are held low. No output depends
+combinationally on an input. Samples are two's complement, I in the low byte.
+
+Wake
+----
+
+A wake has four phases, in this order:
+
+============ ================================================================== ================
+Phase        What happens                                                       ``s_fe_tready``
+============ ================================================================== ================
+configure    configuration packets update the cell table                        high
+capture      the slot packet's samples are written to the snapshot SRAMs        high
+measure      every valid cell is correlated against the snapshot                low
+report       one record per valid cell is sent on the DSP stream, best first    low
+============ ================================================================== ================
+
+The cell table keeps its contents from wake to wake, so a wake may carry no
+configuration packet at all. The front-end port takes no transfer from the end of
+capture until the last record of the wake has been accepted by the DSP.
+
+Front-end packets
+-----------------
+
+Every packet starts with a header word and ends with the word that carries TLAST. The
+header's bits 15:12 give the type, and bits 11:0 are ignored.
+
+====== =========== ========================================================================
+Type   Name        Words after the header
+====== =========== ========================================================================
+1      cell list   one word per cell: slot in bits 15:11, code number in bits 8:0
+2      timing      two words per slot: slot in bits 15:11 and window start in bits 8:0, then
+                   the chip offset in bits 15:0
+3      filter      one word per slot: slot in bits 15:11, filter shift k in bits 3:0
+4      slot        exactly 5,120 samples, half-chip spaced, sample 0 first
+others -           none: a framing error
+====== =========== ========================================================================
+
+Bits not named are ignored. A packet of type 1 to 3 may carry any number of entries.
+Entries are applied one by one as they arrive, and a later entry for the same slot
+overwrites an earlier one.
+
+Cell list
+  The list sets the valid bit of each slot that it names and, at its TLAST, clears the
+  valid bit of every slot that it does not name. A list whose header carries TLAST
+  leaves no slot valid. A slot is marked fresh when an entry names it while it is not
+  valid, or names it with a code number other than the one it holds.
+
+Timing
+  The window start ranges from 0 to 514 - ``NUM_CORR`` (482 at 32) and the chip offset
+  from 0 to 38,399. An entry with either field out of range is refused: the slot's
+  window start and chip offset keep their values, its valid bit is cleared, and the
+  wake's error flag is set. A TLAST on the first word of an entry ends the packet, drops
+  that entry and sets the error flag.
+
+Filter
+  k takes any value from 0 to 15.
+
+Slot
+  Capture ends at the sample that carries TLAST, or at the 5,120th sample, whichever is
+  first. When the two differ the error flag is set. A header that carries TLAST ends
+  capture with no sample written. After a slot that was cut short by the 5,120th
+  sample, the parser discards words up to and including the next TLAST once the wake's
+  report has ended. Snapshot words that this slot did not write keep older contents,
+  and a cell whose window reaches them measures those contents.
+
+Framing error
+  A header of another type sets the error flag, and the parser discards words up to and
+  including the next TLAST (a header with TLAST is itself the end).
+
+After a reset the parser discards words up to and including the next TLAST before it
+decodes a header, so the front end starts each stream after a reset with a word that
+carries TLAST.
+
+Reset values of the cell table: every slot not valid and fresh, code number 0, window
+start 0, chip offset 0, k = 4.
+
+Errors
+------
+
+The wake's error flag is set by a refused timing entry, a framing error or a capture
+mismatch, and is cleared at the transfer of the wake's last record. It appears in every
+record of the wake in which it is set, and a flag set during configure belongs to the
+wake that those packets precede.
+
+DSP records
+-----------
+
+======== ============ ================================================================
+Bits     Field        Meaning
+======== ============ ================================================================
+8:0      code         code number of the cell's primary scrambling code
+18:9     ecio         Ec/Io, signed, log2 units with 3 fraction bits
+23:19    offset       half-chip offset of the profile peak, 0 to ``NUM_CORR`` - 1
+28:24    slot         cell table slot
+29       first        first record of the wake
+30       error        the wake's error flag
+31       empty        the wake had no valid cell; all other fields but first and error are 0
+======== ============ ================================================================
+
+Records are sent in descending ecio, ties to the lower code number, then to the lower
+slot. TLAST marks the last record. A wake with no valid cell sends one record with
+empty, first and TLAST set. The DSP may hold ``m_dsp_tready`` low for any time; the
+record and the rest of the list wait. A reset drops any unsent record, and the DSP drops
+an open packet when it sees a record with first set.
+
+Measurement
+-----------
+
+Each valid cell is measured, in ascending slot order, with its code number, chip
+offset i0, window start w and k from the cell table as they stand at the end of
+capture.
+
+Code. Code number c selects downlink scrambling code n = 16c of TS 25.213 section 5.2.2:
+z(i) = x((i + n) mod (2^18 - 1)) XOR y(i), chip I bit zI(i) = z(i) and Q bit
+zQ(i) = z((i + 131,072) mod (2^18 - 1)), for chip i from 0 to 38,399, with x and y from
+their standard recursions and initial states (x(0) = 1, x(1) to x(17) = 0, y(0) to
+y(17) = 1). A bit 0 stands for +1 and a bit 1 for -1. The chip index restarts at 0 after
+38,399.
+
+Correlation. Let r(m) be sample m of the slot (I and Q). Correlator d, for d from 0 to
+``NUM_CORR`` - 1, pairs chip j (j from 0 to 2,303) of the replay with sample
+w + d + 2j and code chip (i0 + j) mod 38,400. With cI, cQ of +1 or -1, each chip adds
+cI rI + cQ rQ to the I sum and cI rQ - cQ rI to the Q sum. Symbol s (0 to 8) covers
+chips 256s to 256s + 255, and its coherent sums I_s and Q_s are 18-bit signed, which
+never overflow.
+
+Energy. e_s = (I_s^2 + Q_s^2) >> 12. E = min(2^24 - 1, e_0 + ... + e_8), the same as
+saturating each partial sum.
+
+Profile filter. Each slot has a stored profile entry P for each offset d, 24 bits,
+kept from wake to wake. With P' = 0 for a fresh slot and P' = the stored P otherwise,
+D = E - P' (signed), k' = 1 when 2|D| > P' and k' = k otherwise, and the new entry is
+P = P' + (D >>> k'), an arithmetic shift. Every entry of a cell is written back, and
+the slot stops being fresh once its cell is measured. Offsets from ``NUM_CORR`` to 31
+are never used.
+
+Peak. The cell's peak is the largest new P over its offsets, ties to the lower offset.
+
+Io. S is the sum of I^2 + Q^2 over every sample written by this wake's slot packet
+(28 bits).
+
+Ec/Io. For x > 0 let L(x) = 8p + T[f], where p is the position of the leading one of
+x, f the four bits below it (filled with zeros below bit 0), and T the table below,
+T[f] = round(8 log2(1 + f/16)). Then ecio = L(peak) - L(S) + 25, and ecio = -512 when
+the peak or S is 0. The constant 25 is round(8 log2(5,120 / 576)): a CPICH of chip
+energy Ec gives a coherent sum of 512 sqrt(Ec), so E = 9 x 2^18 / 2^12 x Ec = 576 Ec,
+while S / 5,120 is the mean power per sample, Io. The result always lies from -199 to
+217, or is -512.
+
+=== === === === === === === === === === === === === === === === ===
+f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
+T   0   1   1   2   3   3   4   4   5   5   6   6   6   7   7   8
+=== === === === === === === === === === === === === === === === ===
+
+Timing
+------
+
+Every figure below is exact. Let T_c be the edge of the transfer that ends capture
+(the slot header's own edge for a header with TLAST), N the number of valid cells at
+that edge, and P the cell period, 1,168 cycles.
+
+======================================= =====================================================
+Event                                   Edge
+======================================= =====================================================
+first snapshot read of cell j (0..N-1)  T_c + 48 + j P
+last profile write of cell j            T_c + 48 + j P + 1,166 + ``NUM_CORR``
+first record valid (N >= 1)             after edge T_c + 48 + (N - 1) P + 1,170 + ``NUM_CORR``
+empty record valid (N = 0)              after edge T_c + 4
+next record valid                       after the edge of the previous record's transfer
+``s_fe_tready`` high again              after edge T_L + 1, T_L the edge of the TLAST transfer
+======================================= =====================================================
+
+So at ``NUM_CORR`` = 32 the first record of a wake of N cells is valid after edge
+T_c + 1,250 + 1,168 (N - 1), and with ``m_dsp_tready`` high the records transfer on
+consecutive edges. Between the last profile write and the first record there are four
+edges: the peak register, the Ec/Io register, the insertion into the ranked list and the
+output register.
+
+``s_fe_tready`` is high after the edge of every transfer of configure and capture but
+the one at T_c, after which it is low.
+
+The figure ``cell_cycles`` of a measure phase is the number of edges from its first
+snapshot read to its last profile write, inclusive, divided by its number of cells and
+rounded up. At ``NUM_CORR`` = 32 and N = 32 it is ceil((31 x 1,168 + 1,199) / 32) = 1,169,
+against the limit of 1,200 of the specification's throughput target.
+
+Reset
+-----
+
+The block has one clock domain, and ``rst_n`` resets all of it. Its assertion clears
+``s_fe_tready``, ``m_dsp_tvalid`` and ``m_dsp_tlast`` at once, without a clock. With r
+the first edge at which ``rst_n`` is sampled high after a reset, the logic leaves reset
+at edge r + 2, ``s_fe_tready`` is high after edge r + 2, and the first transfer can
+happen at edge r + 3. A reset in any phase ends the wake: the cell table returns to its
+reset values, the profile contents are no longer used (every slot is fresh), unsent
+records are dropped, the error flag clears, and the parser discards up to the next
+TLAST. Snapshot and profile SRAM contents are not cleared.
+
+Shared resources
+----------------
+
+============================= =========================================================
+Where requests meet           Outcome
+============================= =========================================================
+profile SRAM port             every entry is read at the edge it enters the energy
+                              pipeline and written two edges later; entries with
+                              offsets d and d + 2 go to different SRAMs, so a read and
+                              a write at one edge never meet in one SRAM
+front-end port in measure     ``s_fe_tready`` is low; nothing is taken
+and report
+DSP back-pressure             records wait in the list; measurement is finished before
+                              the first record, so nothing is lost or reordered
+reset in any phase            as in the section on reset
+cell table                    written only in configure, read only in measure, so the
+                              order is free
+============================= =========================================================
+
+Scan
+----
+
+``scan_mode`` high bypasses the reset synchronizer, so that ``rst_n`` resets the block
+directly, and holds every SRAM enable low. ``scan_en`` high shifts the 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``, and opens every clock gate. In the RTL the scan
+outputs are tied low; the chains are stitched in the layout.

@@ -93,8 +93,9 @@ Slot
   first. When the two differ the error flag is set. A header that carries TLAST ends
   capture with no sample written. After a slot that was cut short by the 5,120th
   sample, the parser discards words up to and including the next TLAST once the wake's
-  report has ended. Snapshot words that this slot did not write keep older contents,
-  and a cell whose window reaches them measures those contents.
+  report has ended. A slot that ends inside a snapshot word writes that word with zeros
+  in its missing samples. Words that this slot did not write keep older contents, and a
+  cell whose window reaches them measures those contents.
 
 Framing error
   A header of another type sets the error flag, and the parser discards words up to and
@@ -158,7 +159,9 @@ chips 256s to 256s + 255, and its coherent sums I_s and Q_s are 18-bit signed, w
 never overflow.
 
 Energy. e_s = (I_s^2 + Q_s^2) >> 12. E = min(2^24 - 1, e_0 + ... + e_8), the same as
-saturating each partial sum.
+saturating each partial sum. Note that a chip adds at most 256 to the magnitude of the
+complex sum (a sample of magnitude 128 sqrt(2) times a code chip of sqrt(2)), so e_s is at
+most 2^20 and E at most 9 x 2^20 = 9,437,184: the saturation of the format never acts.
 
 Profile filter. Each slot has a stored profile entry P for each offset d, 24 bits,
 kept from wake to wake. With P' = 0 for a fresh slot and P' = the stored P otherwise,
@@ -177,8 +180,8 @@ x, f the four bits below it (filled with zeros below bit 0), and T the table bel
 T[f] = round(8 log2(1 + f/16)). Then ecio = L(peak) - L(S) + 25, and ecio = -512 when
 the peak or S is 0. The constant 25 is round(8 log2(5,120 / 576)): a CPICH of chip
 energy Ec gives a coherent sum of 512 sqrt(Ec), so E = 9 x 2^18 / 2^12 x Ec = 576 Ec,
-while S / 5,120 is the mean power per sample, Io. The result always lies from -199 to
-217, or is -512.
+while S / 5,120 is the mean power per sample, Io. Since the peak is at most 9 x 2^20 and
+S at most 5,120 x 2^15, the result always lies from -194 to 210, or is -512.
 
 === === === === === === === === === === === === === === === === ===
 f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15

@@ -1,0 +1,260 @@
+Herford-SRCH specification
+==========================
+
+``srch`` is the idle-mode WCDMA intra-frequency measurement searcher of the 3G
+industrial modem. On each DRX wake it captures one slot of 2,560 chips from the
+front end, replays it once for each configured cell at two chips a cycle through a
+bank of correlators, filters the delay profiles in SRAM, converts each cell's profile
+peak to Ec/Io and sends the cells to the modem DSP as a ranked list. It is a flat hard
+block on IHP SG13G2, clocked by ``clk_core`` at 122.88 MHz (8.138 ns) at the slow
+corner (1.08 V, 125 C), with about 31,000 standard cells and five SRAM macros.
+
+What is seen at the ports, the packet and record formats, the arithmetic of every
+result and the exact cycle timing are given in the Herford-SRCH interface document.
+This document gives the structure that produces them, the budgets, the floorplan and
+the clocking.
+
+Targets
+-------
+
+=========================================== =================================================
+Target                                      Value
+=========================================== =================================================
+clock                                       ``clk_core``, 8.138 ns, the only functional clock
+scan shift                                  50 ns on the same pin, 16 chains, full scan
+setup and hold uncertainty                  0.25 ns and 0.05 ns, met at slow and fast corners
+on-chip variation                           5% early and late, cells and nets
+input delay                                 3.0 ns front-end stream, 4.1 ns DSP stream
+output delay                                4.1 ns
+clock insertion delay, slow corner          at most 2.7 ns to every flop and SRAM clock pin
+outline                                     rectangle, 1.5:1, 54% starting utilization
+routing                                     signals Metal1 to Metal5, grid Metal5 and TopMetal1,
+                                            nothing on TopMetal2
+static IR drop                              at most 3% of the supply on each rail
+throughput                                  at most 1,200 cycles per cell (``cell_cycles``)
+energy latency                              at most 9 cycles from entry to profile write
+stage spread of the energy path             at most 20% of the period, 1.63 ns
+broadcast fanout into the correlator array  at most 32 sink pins per register, through buffers
+=========================================== =================================================
+
+Units
+-----
+
+================================ ===============================================================
+Module                           Function
+================================ ===============================================================
+``srch_parser``                  input register, packet decode, cell table, error flag
+``srch_capture``                 four samples per snapshot word, snapshot writes, slot power sum
+``srch_snapshot``                three snapshot SRAMs, read-data registers, bank multiplexer
+``srch_seq``                     phases, cell loop, replay addresses, strobes and dump tags
+``srch_codegen``                 scrambling code generator, jump engine, next-cell states
+``srch_delay_line``              word aligner and 36-sample delay line
+``srch_corr_array``, ``srch_corr`` ``NUM_CORR`` correlators and their dump chain
+``srch_energy``                  squares, non-coherent ring, profile filter, two profile SRAMs
+``srch_ecio``                    leading-one log2, Ec/Io
+``srch_rank``                    32-entry sorted list, one insertion a cycle
+``srch_dsp_tx``                  record format and output register
+``srch_sram_512x64``,            wrappers of the SRAM macros, the clock gate cell and the
+``srch_sram_512x32``,            reset synchronizer
+``srch_clock_gate``,
+``srch_reset_sync``
+================================ ===============================================================
+
+The sizing parameter ``NUM_CORR`` sets the number of correlators, one per half-chip
+offset of the search window. It may be 24 to 32. It is set after the first synthesis to
+come nearest 31,000 cells.
+
+Data path
+---------
+
+Capture packs four samples into each 64-bit snapshot word: sample 4m + j sits in bits
+16j + 15 to 16j of word m, and word m lies in SRAM m / 512 at address m mod 512, so the
+slot fills words 0 to 1,279. The same unit sums I^2 + Q^2 of every sample for Io.
+
+Replay reads one word a cycle from one bank. A cell of window start w reads words
+floor(w / 4) onwards, 1,161 of them, none above word 1,279. Each SRAM's read data is
+registered at its pins, and the bank multiplexer follows that register. The aligner
+joins the previous and the current word and selects four samples starting at
+w mod 4. The delay line holds 36 samples and shifts by four a cycle. In accumulate
+cycle k tap t holds sample w + 4k + t, and correlator d takes taps d and d + 2, which
+belong to the cycle's two code chips.
+
+The code generator produces the x and y sequences of TS 25.213 section 5.2.2 for the I
+branch and, 131,072 chips later, for the Q branch, two chips a cycle. A jump engine
+reaches chip offset i0 of code n = 16c by constant matrices A^(2^j), applied one a
+cycle, while the previous cell is replayed, and keeps the chip-0 states of the code for
+the reload at chip 38,400. When that boundary falls between the two chips of a cycle,
+the second chip and the next state come from the chip-0 state and the chip-0 state
+advanced by one.
+
+Each correlator adds conj(c) r for both chips to 18-bit I and Q accumulators. At the
+end of every 128 accumulate cycles (one symbol of 256 chips) the sums load the dump
+registers and the accumulators restart in the same cycle. The dump registers form a
+shift chain that delivers one coherent sum a cycle, highest offset first, to the
+energy pipeline. Each dump latches a tag (slot, symbol, last symbol, k, fresh, code
+number, last cell of the wake) that travels with its sums, since the sequencer has
+moved to the next cell before the last dump of a cell drains. Everything after the
+array uses only the tag.
+
+Schedule
+~~~~~~~~
+
+Cells are replayed back to back in ascending slot order, one every 1,168 cycles. With R
+the edge of a cell's first read:
+
+======================================== ======================================
+Step                                     Edge
+======================================== ======================================
+read i (0 to 1,160)                      R + i
+read-data register                       R + i + 1
+aligner register, group i - 1            R + i + 2
+delay-line shift                         R + i + 3
+accumulate cycle k (0 to 1,151)          R + k + 13
+dump of symbol s (0 to 8)                D_s = R + 128s + 140
+energy entry of chain position p         D_s + p + 1
+profile write of position p, symbol 8    D_s + p + 3
+last profile write of the cell, W        R + 1,166 + ``NUM_CORR``
+peak register, Ec/Io, list insertion     W + 1, W + 2, W + 3
+first record, after the last cell        W + 4
+======================================== ======================================
+
+A cell needs 1,161 reads and 7 cycles of turnaround. Its last dump drains while the
+next cell fills its delay line, and the next dump comes 128 cycles later. At
+``NUM_CORR`` = 32 and 32 cells the measure phase takes 31 x 1,168 + 1,199 = 37,407
+cycles, or 1,169 a cell, against the limit of 1,200.
+
+Energy and filter pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============ =====================================================================
+Stage        Work
+============ =====================================================================
+E0           entry register: I, Q, offset and tag (``e0_*``); the profile address
+             is issued at the same edge from the chain head's tag
+E1           I^2, Q^2 and the ring value shifted left by 12 in one compressed sum,
+             one carry-propagate add, 12 low bits dropped, saturation at 2^24 - 1
+             (``e1_*``); the profile read data is registered beside it
+             (``prof_rdata_q``)
+E2           D = E - P', k forced to 1 where 2|D| > P', arithmetic shift, add,
+             ending at the SRAM's data pins; written at the next edge
+============ =====================================================================
+
+Adding the ring value at bit 12 inside the sum is exact, since it has no bits below
+bit 12. The non-coherent sums are a ring of ``NUM_CORR`` 24-bit registers that rotates
+once per entry, so no read multiplexer is needed, and symbol 0 starts from zero. The
+profile is read and written only on the ninth symbol. The latency from entry to write
+is 2 cycles, against the limit of 9.
+
+The three stages of this path are E1, the profile read, and E2. The read stage ends at
+the read-data register: 8.138 - 0.25 (uncertainty) - 0.31 (setup) - 6.79 (derated
+clock to output) = 0.79 ns of slack, or up to 1.29 ns where the SRAM clock pins lead
+the flops by 0.5 ns. The spread between stages must stay within 1.63 ns, so E1 and E2
+are each planned at about 6 ns of logic, with 1.5 to 2 ns of slack.
+
+Reads and writes share each profile SRAM's single port without arbitration. With D
+cycles between the read and the write of an entry, and 2^m the largest power of two
+that divides D, offset bit m selects the SRAM. Here D = 2, so offsets 0 and 1 go to
+``u_prof0``, 2 and 3 to ``u_prof1``, and so on, and the address is the slot and the
+other four offset bits. This holds because the entries of a dump arrive on consecutive
+cycles: at every edge the entry two places behind is written while the current entry,
+whose offset bit 1 differs, is read from the other SRAM.
+
+A slot that becomes valid, whose code number changes, and every slot after reset, is
+fresh. Every profile read of a fresh slot's ninth symbol returns 0 in place of the SRAM
+data, and the flag clears with the slot's last profile write. On a first wake the
+forced k of 1 then gives P = E / 2.
+
+Ec/Io, ranking and report
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The written P and its offset are registered at the write edge and the peak is updated
+from that register a cycle later, since the write stage has no room for the compare.
+Ec/Io is computed in one stage from the leading-one position and a 16-entry table on
+the next four bits, for the peak and for the slot power sum, whose log is fixed for
+the whole measure phase. Each result is inserted into the sorted list in one cycle:
+every entry compares itself with the new one, and the list shifts below the insertion
+point. In report the list shifts out one record per accepted transfer.
+
+Memories
+--------
+
+======================================= ===================================== =========================
+Instances                               Macro                                 Content
+======================================= ===================================== =========================
+``u_snap0``, ``u_snap1``, ``u_snap2``   RM_IHPSG13_1P_512x64_c2_bm_bist       snapshot words 0 to 1,279
+``u_prof0``, ``u_prof1``                RM_IHPSG13_1P_512x32_c2_bm_bist       profile P, 32 slots x 32
+                                                                              offsets, bits 23:0
+======================================= ===================================== =========================
+
+Read data is registered in the cycle after the read, in a register placed at the
+macro's pins. The SRAMs' clock-to-output at the slow corner is about 6.5 ns, and 6.8 ns
+with the 5% derate, so this is the tightest register path of the block. Their inputs
+need up to 1.4 ns of hold at the slow corner. The bit masks are tied high, the BIST pins
+low and A_DLY high. In ``scan_mode`` every memory enable is held low.
+
+Clocking, reset and test
+------------------------
+
+``clk_core`` is the only clock. Every group of registers that does not load every cycle
+sits behind an ``srch_clock_gate`` (sg13g2_slgcp_1, test enable ``scan_en``), so that the
+correlators, delay line, dump chain, energy pipeline, ring, cell table and list clock
+only when they work. The SRAM clocks are not gated, since their enables serve.
+
+The clock enters on the south edge, in the gap of the south macro row. Insertion delay
+at the slow corner must stay at or below 2.7 ns to every flop and SRAM clock pin, so
+that the block balances with the front end and the finger blocks on the same clock,
+and the plan is 2.4 ns. The SRAM clock pins may lead the flops by up to 0.5 ns to help
+the read path. IHP's fanout limit of 8 binds the tree too.
+
+``rst_n`` is asserted asynchronously and released through ``srch_reset_sync`` (two flops).
+In ``scan_mode`` ``rst_n`` drives the reset directly. Full scan uses 16 chains of equal
+length within one flop, stitched by placement, and no chain ends on a synchronizer's
+first stage. The block holds no key or secret, so scan access is not restricted.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, sized at RTL freeze for 54% starting utilization:
+the synthesized cell area plus the five macros' area over the core area. The macros
+take 3 x 150,102 + 2 x 79,721 = 609,749 um2. With about 0.59 mm2 of cells the core is
+about 2.22 mm2, 1,826 x 1,217 um. Scan flops, the clock tree and repair then add about
+30% to the cell area, for about 63% final utilization.
+
+========================== ==========================================================
+Region                     Content
+========================== ==========================================================
+north row                  ``u_snap0`` (west) and ``u_snap1``, orientation R0, pins
+                           facing south
+south row                  ``u_snap2`` (west), a gap for the south pins, then ``u_prof0``
+                           and ``u_prof1`` (east), orientation MX, pins facing north
+band, west                 input register, parser, cell table, capture
+band, centre               delay line and correlator array in offset order, code
+                           generator north of the array's middle
+band, east                 energy pipeline at the profile SRAMs' pins, Ec/Io, ranking,
+                           output register at the east pins
+========================== ==========================================================
+
+The south row is 784.48 + 2 x 416.64 = 1,617.8 um of macros. With the west macro flush
+with the core's edge, 20 um halos and a gap of about 90 um for the 36 south pins, it
+takes about 1,768 um of the core's width. Between the rows the band is
+1,217 - 2 x 191.34 - 2 x 20 = 794 um high. Macros keep a 20 um halo, and their pin
+edges face the band, where the read registers and the hold buffers sit. The SRAMs block
+Metal1 to Metal4, so no signal crosses a macro row.
+
+Pins: the front-end stream on the west edge, the DSP stream on the east edge, and the
+clock, reset, scan enable, scan mode and the 32 scan pins on the south edge in the gap.
+
+Power grid: Metal1 rails along the rows, Metal5 straps over the macros to reach their
+Metal4 supply pins (VDD!, VDDARRAY!, VSS!), and TopMetal1 straps over the whole core,
+which are the block's supply pins. Nothing is drawn on TopMetal2, which belongs to the
+chip. Static IR drop must stay within 3% per rail. The block is a leaf of the chip's
+grid, and the chip's own drop down to the TopMetal1 pins comes on top of it.
+
+Broadcast nets
+--------------
+
+The code chips and the dump and accumulate strobes reach every correlator, and the
+replay word feeds a delay line that spans the array. After global placement the flow
+clones these registers by sink location, so that no register that broadcasts into the
+array reaches more than 32 sink pins, counted through buffers. The stage and fanout
+reports of the sign-off scripts hold both rules on the final database.

@@ -31,7 +31,7 @@ package srch_pkg;
     logic [3:0] k;
     logic       fresh;
     logic [8:0] code;
-    logic       final;
+    logic       final_cell;
   } dump_tag_t;
 
 endpackage

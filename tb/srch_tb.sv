@@ -1,0 +1,813 @@
+`timescale 1ns / 1ps
+
+module srch_tb;
+
+  import srch_model::*;
+
+  localparam longint WATCHDOG_EDGES = 400000;
+  localparam longint STALL_EDGES = 50000;
+  localparam int NUM_CORR = 32;
+
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [15:0] s_fe_tdata = '0;
+  logic        s_fe_tvalid = 1'b0;
+  logic        s_fe_tlast = 1'b0;
+  logic        s_fe_tready;
+  logic [31:0] m_dsp_tdata;
+  logic        m_dsp_tvalid;
+  logic        m_dsp_tlast;
+  logic        m_dsp_tready = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  srch dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .s_fe_tdata  (s_fe_tdata),
+    .s_fe_tvalid (s_fe_tvalid),
+    .s_fe_tlast  (s_fe_tlast),
+    .s_fe_tready (s_fe_tready),
+    .m_dsp_tdata (m_dsp_tdata),
+    .m_dsp_tvalid(m_dsp_tvalid),
+    .m_dsp_tlast (m_dsp_tlast),
+    .m_dsp_tready(m_dsp_tready),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // xorshift generator, so that a seed gives the same run on every simulator
+  class random_source;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed ^ 32'h9e37_79b9;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % $unsigned(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+
+    function real gauss();
+      real sum;
+      sum = 0.0;
+      for (int n = 0; n < 12; n++)
+        sum += real'(next() % 65536) / 65536.0;
+      return sum - 6.0;
+    endfunction
+  endclass
+
+  typedef struct {
+    logic [15:0] data;
+    bit          last;
+  } fe_word_t;
+
+  typedef struct {
+    int slot;
+    int code_number;
+    int window;
+    int offset;
+    int k;
+  } cell_t;
+
+  typedef struct {
+    int  code_number;
+    int  chip;
+    int  delay;
+    real amplitude_i;
+    real amplitude_q;
+  } cpich_t;
+
+  searcher      model;
+  random_source rng;
+  string        test_name;
+  int           seed;
+  real          period_ns;
+
+  // drivers
+  fe_word_t fe_queue[$];
+  fe_word_t fe_current;
+  bit       fe_presented = 1'b0;
+  bit       fe_offered = 1'b0;
+  bit       fe_ready_seen = 1'b0;
+  int       fe_gap_percent = 0;
+  int       dsp_mode = 0;
+  int       dsp_ready_percent = 100;
+  int       dsp_hold = 0;
+  bit       dsp_valid_seen = 1'b0;
+  bit       dsp_ready_seen = 1'b0;
+
+  // reset control
+  int       reset_hold = 0;
+  int       resets = 0;
+  longint   reset_release_edge = -1;
+  bit       checking = 1'b0;
+
+  // observations
+  longint   fe_transfer_edge = -1;
+  longint   progress_edge = 0;
+  int       fe_transfers = 0;
+  int       dsp_transfers = 0;
+  int       wake_records = 0;
+  longint   cell_cycles_max = 0;
+
+  // slot stimulus
+  cpich_t   on_air[$];
+  byte      slot_i[SLOT_SAMPLES];
+  byte      slot_q[SLOT_SAMPLES];
+
+  function automatic string record_text(logic [31:0] word);
+    return $sformatf("code %0d ecio %0d offset %0d slot %0d first %0d error %0d empty %0d",
+                     word[8:0], $signed(word[18:9]), word[23:19], word[28:24], word[29], word[30],
+                     word[31]);
+  endfunction
+
+  task automatic fail(string reason);
+    $display("edge %0d: %s", model.edge_count, reason);
+    $display("BENCH FAIL %s: %s", test_name, reason);
+    $finish;
+  endtask
+
+  // clock
+  initial begin
+    period_ns = 8.138;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // checker and drivers, on the falling edge where every output is stable
+  initial begin
+    model = new(NUM_CORR);
+    forever begin
+      @(negedge clk_core);
+
+      if (checking)
+        check_outputs();
+
+      // transfers at the latest rising edge
+      if (fe_offered && fe_ready_seen) begin
+        fe_presented = 1'b0;
+        fe_transfer_edge = model.edge_count;
+        progress_edge = model.edge_count;
+        fe_transfers++;
+      end
+      if (dsp_valid_seen && dsp_ready_seen) begin
+        progress_edge = model.edge_count;
+        dsp_transfers++;
+        wake_records++;
+      end
+
+      // reset, then a word with TLAST offered from the release on
+      if (reset_hold > 0 && rst_n) begin
+        rst_n = 1'b0;
+        resets++;
+        model.async_reset();
+        fe_queue.delete();
+        fe_queue.push_back('{16'h4000, 1'b1});
+        fe_presented = 1'b0;
+        s_fe_tvalid = 1'b0;
+        s_fe_tlast = 1'b0;
+        #1;
+        if (checking && (s_fe_tready !== 1'b0 || m_dsp_tvalid !== 1'b0 || m_dsp_tlast !== 1'b0))
+          fail("reset assertion did not clear s_fe_tready, m_dsp_tvalid and m_dsp_tlast at once");
+        checking = 1'b1;
+      end
+      if (!rst_n) begin
+        reset_hold--;
+        if (reset_hold <= 0) begin
+          rst_n = 1'b1;
+          reset_release_edge = model.edge_count + 1;
+          wake_records = 0;
+        end
+      end
+
+      drive_front_end();
+      drive_dsp_ready();
+
+      fe_offered = s_fe_tvalid;
+      fe_ready_seen = model.fe_ready;
+      dsp_valid_seen = model.dsp_valid;
+      dsp_ready_seen = m_dsp_tready;
+      model.step(rst_n, s_fe_tvalid, s_fe_tdata, s_fe_tlast, m_dsp_tready);
+      if (model.unknown_read)
+        fail("stimulus error: a cell window reaches snapshot words that no slot has written");
+
+      if (model.edge_count > WATCHDOG_EDGES)
+        fail("watchdog: run did not finish");
+      if (model.edge_count - progress_edge > STALL_EDGES)
+        fail("watchdog: no transfer on either stream");
+    end
+  end
+
+  task automatic check_outputs();
+    if (s_fe_tready !== model.fe_ready)
+      fail($sformatf("s_fe_tready is %b, model %b", s_fe_tready, model.fe_ready));
+    if (m_dsp_tvalid !== model.dsp_valid)
+      fail($sformatf("m_dsp_tvalid is %b, model %b (record %0d of the wake)", m_dsp_tvalid,
+                     model.dsp_valid, wake_records));
+    if (model.dsp_valid) begin
+      if (m_dsp_tdata !== model.dsp_data)
+        fail($sformatf("record %0d of the wake: dut %s, model %s", wake_records,
+                       record_text(m_dsp_tdata), record_text(model.dsp_data)));
+      if (m_dsp_tlast !== model.dsp_last)
+        fail($sformatf("record %0d of the wake: m_dsp_tlast is %b, model %b", wake_records,
+                       m_dsp_tlast, model.dsp_last));
+      if (!dsp_valid_seen && model.wake_cells > 0)
+        note_first_record();
+    end
+  endtask
+
+  // cell cycles from the edge after which the first record is valid
+  task automatic note_first_record();
+    longint last_write;
+    longint first_read;
+    longint cycles;
+    last_write = model.edge_count - 4;
+    first_read = model.capture_edge + MEASURE_START;
+    cycles = (last_write - first_read + 1 + model.wake_cells - 1) / model.wake_cells;
+    if (model.wake_cells == NUM_CORR && cycles > cell_cycles_max)
+      cell_cycles_max = cycles;
+  endtask
+
+  task automatic drive_front_end();
+    if (!rst_n) begin
+      s_fe_tvalid = 1'b0;
+      return;
+    end
+    if (!fe_presented && fe_queue.size() > 0 && !(fe_gap_percent > 0 && rng.chance(fe_gap_percent))) begin
+      fe_current = fe_queue.pop_front();
+      fe_presented = 1'b1;
+    end
+    s_fe_tvalid = fe_presented;
+    s_fe_tdata = fe_presented ? fe_current.data : 16'(rng.next());
+    s_fe_tlast = fe_presented ? fe_current.last : 1'b0;
+  endtask
+
+  task automatic drive_dsp_ready();
+    case (dsp_mode)
+      0: m_dsp_tready = 1'b1;
+      1: m_dsp_tready = rng.chance(dsp_ready_percent);
+      default: begin
+        if (dsp_hold > 0) begin
+          dsp_hold--;
+          m_dsp_tready = 1'b0;
+        end else if (rng.chance(10)) begin
+          dsp_hold = rng.range(50, 600);
+          m_dsp_tready = 1'b0;
+        end else begin
+          m_dsp_tready = 1'b1;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic wait_edges(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // the word with TLAST after a reset must transfer at edge r + 3
+  task automatic reset_block(int hold);
+    int count;
+    int transfers;
+    count = resets;
+    reset_hold = hold;
+    while (resets == count)
+      @(negedge clk_core);
+    transfers = fe_transfers;
+    while (fe_transfers == transfers)
+      @(negedge clk_core);
+    if (fe_transfer_edge != reset_release_edge + 3)
+      fail($sformatf("first word after reset transferred at edge %0d, expected r + 3 = %0d",
+                     fe_transfer_edge, reset_release_edge + 3));
+  endtask
+
+  // packets
+  task automatic send(logic [15:0] data, bit last);
+    fe_queue.push_back('{data, last});
+  endtask
+
+  task automatic send_cell_list(cell_t cells[$]);
+    send(16'h1000, cells.size() == 0);
+    foreach (cells[n])
+      send({5'(cells[n].slot), 2'b00, 9'(cells[n].code_number)}, n == cells.size() - 1);
+  endtask
+
+  task automatic send_timing(cell_t cells[$]);
+    send(16'h2000, cells.size() == 0);
+    foreach (cells[n]) begin
+      send({5'(cells[n].slot), 2'b00, 9'(cells[n].window)}, 1'b0);
+      send(16'(cells[n].offset), n == cells.size() - 1);
+    end
+  endtask
+
+  task automatic send_filter(cell_t cells[$]);
+    send(16'h3000, cells.size() == 0);
+    foreach (cells[n])
+      send({5'(cells[n].slot), 7'b0, 4'(cells[n].k)}, n == cells.size() - 1);
+  endtask
+
+  task automatic configure(cell_t cells[$]);
+    send_cell_list(cells);
+    send_timing(cells);
+    send_filter(cells);
+  endtask
+
+  // samples from the slot stimulus, extended with noise beyond 5,120
+  task automatic send_slot(int length, int last_at);
+    send(16'h4000, last_at < 0);
+    for (int m = 0; m < length; m++) begin
+      logic [15:0] word;
+      if (m < SLOT_SAMPLES)
+        word = {slot_q[m], slot_i[m]};
+      else
+        word = 16'(rng.next());
+      send(word, m == last_at);
+    end
+  endtask
+
+  // signal of a cell that peaks at the given offset of its window
+  task automatic place(cell_t entry, int peak_offset, real amplitude, real phase);
+    cpich_t signal;
+    signal.code_number = entry.code_number;
+    signal.chip = entry.offset;
+    signal.delay = entry.window + peak_offset;
+    signal.amplitude_i = amplitude * $cos(phase);
+    signal.amplitude_q = amplitude * $sin(phase);
+    on_air.push_back(signal);
+  endtask
+
+  // half-chip samples: a chip on even samples, the mean of two chips between them
+  task automatic synthesize(real noise);
+    real sum_i[SLOT_SAMPLES];
+    real sum_q[SLOT_SAMPLES];
+    for (int m = 0; m < SLOT_SAMPLES; m++) begin
+      sum_i[m] = noise * rng.gauss();
+      sum_q[m] = noise * rng.gauss();
+    end
+    foreach (on_air[c]) begin
+      for (int m = 0; m < SLOT_SAMPLES; m++) begin
+        int  u;
+        int  chip;
+        int  chip_i;
+        int  chip_q;
+        int  next_i;
+        int  next_q;
+        real code_i;
+        real code_q;
+        u = m - on_air[c].delay;
+        chip = ((on_air[c].chip + (u >>> 1)) % FRAME_CHIPS + FRAME_CHIPS) % FRAME_CHIPS;
+        code_chip(on_air[c].code_number, chip, chip_i, chip_q);
+        code_i = chip_i;
+        code_q = chip_q;
+        if (u % 2 != 0) begin
+          code_chip(on_air[c].code_number, (chip + 1) % FRAME_CHIPS, next_i, next_q);
+          code_i = (code_i + next_i) / 2.0;
+          code_q = (code_q + next_q) / 2.0;
+        end
+        sum_i[m] += on_air[c].amplitude_i * code_i - on_air[c].amplitude_q * code_q;
+        sum_q[m] += on_air[c].amplitude_i * code_q + on_air[c].amplitude_q * code_i;
+      end
+    end
+    for (int m = 0; m < SLOT_SAMPLES; m++) begin
+      slot_i[m] = clip(sum_i[m]);
+      slot_q[m] = clip(sum_q[m]);
+    end
+    on_air.delete();
+  endtask
+
+  function automatic byte clip(real value);
+    int rounded;
+    rounded = $rtoi(value < 0.0 ? value - 0.5 : value + 0.5);
+    if (rounded > 127)
+      rounded = 127;
+    if (rounded < -128)
+      rounded = -128;
+    return byte'(rounded);
+  endfunction
+
+  // wait for the last record of the current wake
+  task automatic finish_wake();
+    int done;
+    done = model.wakes_done;
+    while (model.wakes_done == done)
+      @(negedge clk_core);
+    wake_records = 0;
+    wait_edges(2);
+  endtask
+
+  task automatic expect_error(bit expected, string what);
+    wait_first_record();
+    if (model.dsp_data[30] != expected)
+      fail($sformatf("%s: model error flag %0d, expected %0d", what, model.dsp_data[30], expected));
+  endtask
+
+  task automatic wait_first_record();
+    while (!model.dsp_valid)
+      @(negedge clk_core);
+  endtask
+
+  // the stimulus must put this cell first, or the run checks little
+  task automatic expect_top(cell_t entry, int peak_offset, string what);
+    wait_first_record();
+    if (model.dsp_data[8:0] != 9'(entry.code_number) || model.dsp_data[28:24] != 5'(entry.slot)
+        || model.dsp_data[23:19] != 5'(peak_offset))
+      fail($sformatf("%s: stimulus check, best record %s, expected code %0d slot %0d offset %0d",
+                     what, record_text(model.dsp_data), entry.code_number, entry.slot,
+                     peak_offset));
+  endtask
+
+  function automatic cell_t make_cell(int slot, int code_number, int window, int offset, int k);
+    cell_t entry;
+    entry.slot = slot;
+    entry.code_number = code_number;
+    entry.window = window;
+    entry.offset = offset;
+    entry.k = k;
+    return entry;
+  endfunction
+
+  function automatic cell_t random_cell(int slot);
+    return make_cell(slot, rng.range(0, 511), rng.range(0, 514 - NUM_CORR), rng.range(0, FRAME_CHIPS - 1),
+                     rng.range(0, 15));
+  endfunction
+
+  // a full slot with a CPICH for every cell at a random offset
+  task automatic slot_for(cell_t cells[$], real low, real high, real noise);
+    foreach (cells[n])
+      place(cells[n], rng.range(0, NUM_CORR - 1), low + (high - low) * real'(rng.range(0, 1000)) / 1000.0,
+            real'(rng.range(0, 628)) / 100.0);
+    synthesize(noise);
+  endtask
+
+  task automatic wake(cell_t cells[$], real low, real high, real noise);
+    configure(cells);
+    slot_for(cells, low, high, noise);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    finish_wake();
+  endtask
+
+  // tests
+  task automatic test_workload();
+    cell_t cells[$];
+    for (int s = 0; s < SLOTS; s++)
+      cells.push_back(make_cell(s, 16 * s + rng.range(0, 15), rng.range(0, 514 - NUM_CORR),
+                                rng.range(0, FRAME_CHIPS - 1), rng.range(1, 6)));
+    wake(cells, 1.0, 6.0, 12.0);
+
+    // second wake on the stored profiles, with the table as it stands
+    slot_for(cells, 1.0, 6.0, 12.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    finish_wake();
+
+    if (cell_cycles_max == 0)
+      fail("no measure phase of 32 cells was seen");
+    $display("FIGURE cell_cycles %0d", cell_cycles_max);
+  endtask
+
+  task automatic test_framing();
+    cell_t cells[$];
+    cells.push_back(make_cell(2, 40, 0, 100, 4));
+    cells.push_back(make_cell(5, 41, 200, 30000, 3));
+    cells.push_back(make_cell(9, 42, 482, 38399, 4));
+
+    // clean wake
+    wake(cells, 6.0, 10.0, 8.0);
+
+    // short slot, ending on a whole snapshot word
+    place(cells[0], 3, 9.0, 0.3);
+    synthesize(8.0);
+    send_slot(3000, 2999);
+    wait_first_record();
+    expect_error(1'b1, "short slot");
+    finish_wake();
+
+    // long slot: capture ends at the 5,120th sample and the rest is discarded after the report
+    place(cells[1], 17, 9.0, 1.0);
+    synthesize(8.0);
+    send_slot(5200, 5199);
+    expect_top(cells[1], 17, "long slot");
+    expect_error(1'b1, "long slot");
+    finish_wake();
+
+    // clean wake, no configuration packet
+    place(cells[2], 30, 9.0, 2.0);
+    synthesize(8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_top(cells[2], 30, "after long slot");
+    expect_error(1'b0, "after long slot");
+    finish_wake();
+
+    // unknown packet types
+    send(16'h7abc, 1'b0);
+    send(16'h1000, 1'b0);
+    send(16'h4000, 1'b1);
+    send(16'h0000, 1'b1);
+    send(16'hf000, 1'b0);
+    send(16'h2000, 1'b1);
+    place(cells[0], 0, 9.0, 0.0);
+    synthesize(8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b1, "unknown packet");
+    finish_wake();
+
+    // timing entry cut by TLAST, then a slot header with TLAST: no samples, every ecio -512
+    cells.push_back(make_cell(7, 40, 10, 500, 4));
+    cells.push_back(make_cell(1, 42, 482, 38399, 4));
+    cells.push_back(make_cell(12, 7, 482, 38399, 4));
+    send_cell_list(cells);
+    send(16'h2000, 1'b0);
+    send({5'd5, 2'b00, 9'd201}, 1'b0);
+    send(16'd30001, 1'b0);
+    send({5'd7, 2'b00, 9'd10}, 1'b1);
+    send_filter(cells);
+    send_slot(0, -1);
+    expect_error(1'b1, "timing entry cut short");
+    finish_wake();
+
+    // clean wake with the same list
+    place(cells[0], 12, 9.0, 0.0);
+    synthesize(8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b0, "after framing errors");
+    finish_wake();
+  endtask
+
+  task automatic test_reset();
+    cell_t cells[$];
+    for (int n = 0; n < 5; n++)
+      cells.push_back(random_cell(3 * n + 1));
+    wake(cells, 4.0, 10.0, 8.0);
+
+    // mid-capture
+    configure(cells);
+    slot_for(cells, 4.0, 10.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    while (!(model.state == PARSE_CAPTURE && model.samples >= 2500))
+      @(negedge clk_core);
+    reset_block(4);
+    wake(cells, 4.0, 10.0, 8.0);
+
+    // mid-packet: a cell list, then a timing entry
+    configure(cells);
+    while (!(model.state == PARSE_CELLS && model.named[cells[2].slot]))
+      @(negedge clk_core);
+    reset_block(3);
+    configure(cells);
+    while (!(model.state == PARSE_TIMING && model.timing_second))
+      @(negedge clk_core);
+    reset_block(7);
+    wake(cells, 4.0, 10.0, 8.0);
+
+    // mid-measure
+    configure(cells);
+    slot_for(cells, 4.0, 10.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    while (!(model.state == PARSE_BUSY && model.edge_count > model.capture_edge + 1500))
+      @(negedge clk_core);
+    reset_block(5);
+    wake(cells, 4.0, 10.0, 8.0);
+
+    // mid-report, with back-pressure so that records wait
+    dsp_mode = 1;
+    dsp_ready_percent = 20;
+    configure(cells);
+    slot_for(cells, 4.0, 10.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    while (wake_records < 2 || !model.dsp_valid)
+      @(negedge clk_core);
+    reset_block(4);
+    dsp_mode = 0;
+    wake(cells, 4.0, 10.0, 8.0);
+  endtask
+
+  task automatic test_cells();
+    cell_t cells[$];
+    cell_t kept[$];
+    cell_t ties[$];
+
+    // no cell
+    send_cell_list(cells);
+    slot_for(cells, 0.0, 0.0, 10.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    if (model.dsp_data !== 32'ha000_0000 || !model.dsp_last)
+      fail("empty wake: model record is not an empty, first and last record");
+    finish_wake();
+
+    // one cell
+    cells.push_back(make_cell(17, 300, 250, 20000, 5));
+    configure(cells);
+    place(cells[0], 21, 8.0, 0.7);
+    synthesize(10.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_top(cells[0], 21, "one cell");
+    finish_wake();
+
+    // ten cells, then six of them, two with a new code
+    cells.delete();
+    for (int n = 0; n < 10; n++)
+      cells.push_back(make_cell(3 * n, 20 + 7 * n, 40 * n, 3000 * n + 17, n % 16));
+    wake(cells, 3.0, 9.0, 10.0);
+    for (int n = 0; n < 6; n++)
+      kept.push_back(cells[n + 2]);
+    kept[1].code_number = 450;
+    kept[4].code_number = 451;
+    send_cell_list(kept);
+    slot_for(kept, 3.0, 9.0, 10.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    finish_wake();
+
+    // a dropped slot comes back with its old code, and must start fresh
+    kept.push_back(cells[0]);
+    send_cell_list(kept);
+    slot_for(kept, 3.0, 9.0, 10.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    finish_wake();
+
+    // equal cells in different slots: equal ecio, ordered by slot
+    for (int s = 0; s < 4; s++)
+      ties.push_back(make_cell(29 - 6 * s, 77, 100, 5000, 4));
+    ties.push_back(make_cell(31, 76, 100, 5000, 4));
+    configure(ties);
+    place(ties[0], 9, 10.0, 0.0);
+    synthesize(6.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    for (int n = 0; n < 4; n++) begin
+      logic [31:0] word;
+      word = model.records[n];
+      if (word[8:0] != 9'd77 || word[28:24] != 5'(11 + 6 * n) || word[23:19] != 5'd9)
+        fail($sformatf("tie stimulus check: record %0d is %s", n, record_text(word)));
+    end
+    finish_wake();
+    place(ties[0], 9, 10.0, 0.0);
+    synthesize(6.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    finish_wake();
+  endtask
+
+  task automatic test_window();
+    cell_t cells[$];
+    cell_t refused[$];
+
+    cells.push_back(make_cell(0, 0, 0, 0, 4));
+    cells.push_back(make_cell(1, 511, 514 - NUM_CORR, 38399, 4));
+    cells.push_back(make_cell(2, 123, 300, FRAME_CHIPS - 1001, 2));
+    cells.push_back(make_cell(3, 321, 301, FRAME_CHIPS - 1000, 2));
+    cells.push_back(make_cell(4, 200, 17, FRAME_CHIPS - 2303, 7));
+    cells.push_back(make_cell(5, 201, 18, FRAME_CHIPS - 1, 0));
+    foreach (cells[n])
+      place(cells[n], (7 * n + 3) % NUM_CORR, 5.0 + n, 0.5 * n);
+    synthesize(6.0);
+    configure(cells);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b0, "window limits");
+    finish_wake();
+
+    // refused window start and chip offset
+    refused.push_back(make_cell(1, 511, 515 - NUM_CORR, 100, 4));
+    refused.push_back(make_cell(4, 200, 17, FRAME_CHIPS, 4));
+    refused.push_back(make_cell(3, 321, 511, 65535, 4));
+    send_timing(refused);
+    foreach (cells[n])
+      place(cells[n], (5 * n + 1) % NUM_CORR, 5.0 + n, 0.5 * n);
+    synthesize(6.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    expect_error(1'b1, "refused timing");
+    if (model.wake_cells != 3)
+      fail($sformatf("refused timing: model measures %0d cells, expected 3", model.wake_cells));
+    finish_wake();
+
+    // same list back: the refused slots come back fresh with their old timing
+    send_cell_list(cells);
+    foreach (cells[n])
+      place(cells[n], (3 * n + 2) % NUM_CORR, 5.0 + n, 0.5 * n);
+    synthesize(6.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b0, "after refusal");
+    finish_wake();
+  endtask
+
+  task automatic test_backpressure();
+    cell_t cells[$];
+    cell_t loud[$];
+    dsp_mode = 2;
+    fe_gap_percent = 30;
+    for (int n = 0; n < 12; n++)
+      cells.push_back(random_cell(n + 20 - 2 * (n % 3)));
+    wake(cells, 2.0, 9.0, 10.0);
+    wake(cells, 2.0, 9.0, 10.0);
+
+    // near full scale, clipped: the largest sums and slot power
+    dsp_mode = 1;
+    dsp_ready_percent = 50;
+    loud.push_back(make_cell(8, 99, 60, 7000, 1));
+    loud.push_back(make_cell(9, 98, 61, 7001, 0));
+    for (int n = 0; n < 3; n++) begin
+      configure(loud);
+      place(loud[0], 5, 127.0, 0.0);
+      synthesize(n == 0 ? 0.0 : 20.0);
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      expect_top(loud[0], 5, "loud signal");
+      finish_wake();
+    end
+  endtask
+
+  task automatic test_random();
+    int wakes;
+    bit interrupt;
+    cell_t cells[$];
+    wakes = 4;
+    for (int w = 0; w < wakes; w++) begin
+      int count;
+      cells.delete();
+      fe_gap_percent = rng.range(0, 3) * 15;
+      dsp_mode = rng.range(0, 2);
+      dsp_ready_percent = rng.range(10, 90);
+      count = rng.range(0, 8);
+      for (int n = 0; n < count; n++)
+        cells.push_back(random_cell(rng.range(0, SLOTS - 1)));
+      if (rng.chance(70))
+        send_cell_list(cells);
+      if (rng.chance(70))
+        send_timing(cells);
+      if (rng.chance(50))
+        send_filter(cells);
+      if (rng.chance(20)) begin
+        send(16'(rng.range(5, 15)) << 12, 1'b0);
+        send(16'(rng.next()), 1'b0);
+        send(16'(rng.next()), 1'b1);
+      end
+      slot_for(cells, 1.0, 12.0, real'(rng.range(2, 20)));
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      interrupt = rng.chance(25);
+      if (interrupt) begin
+        int samples;
+        samples = rng.range(1, 4000);
+        while (!(model.state == PARSE_CAPTURE && model.samples >= samples) && model.state != PARSE_BUSY)
+          @(negedge clk_core);
+      end
+      if (interrupt && model.state == PARSE_CAPTURE) begin
+        reset_block(rng.range(1, 6));
+        wake(cells, 1.0, 12.0, 8.0);
+      end else begin
+        finish_wake();
+      end
+    end
+  endtask
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    wait (model != null);
+
+    // first reset, asserted once the clock runs
+    wait_edges(2);
+    reset_block(5);
+
+    case (test_name)
+      "workload": test_workload();
+      "framing": test_framing();
+      "reset": test_reset();
+      "cells": test_cells();
+      "window": test_window();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_edges(20);
+    if (dsp_transfers == 0)
+      fail("no record was checked");
+    $display("%s: %0d edges in %0.1f us, %0d front-end transfers, %0d records", test_name,
+             model.edge_count, $realtime / 1000.0, fe_transfers, dsp_transfers);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+DESIGN := srch
+RTL ?= rtl/srch_pkg.sv $(filter-out rtl/srch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+SYNTH_DIR ?= build/synth
+FLOW_DIR ?= build/flow
+export SYNTH_DIR FLOW_DIR
+
+.PHONY: all
+all: place
+
+# implementation through placement
+
+# a stage is redone when the content of its inputs changes, not their dates, so each stage depends on a file of
+# checksums that is rewritten only when a sum differs
+define checksums
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/read_kit.tcl \
+  flow/settings.tcl
+PDN_INPUTS := $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl flow/read_kit.tcl flow/settings.tcl
+PLACE_INPUTS := $(FLOW_DIR)/2_pdn.odb $(SDC) flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl \
+  flow/scan_enable_tree.tcl flow/location.tcl flow/broadcast.tcl flow/read_kit.tcl flow/settings.tcl
+
+$(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(call checksums,$(SYNTH_RUN) $(THREADS))
+
+$(FLOW_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call checksums,$(PNR))
+
+$(FLOW_DIR)/pdn.sha256: $(PDN_INPUTS) FORCE
+	$(call checksums,$(PNR))
+
+$(FLOW_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
+	$(call checksums,$(PNR))
+
+$(FLOW_DIR)/image.sha256: $(FLOW_DIR)/3_place.def flow/image.tcl FORCE
+	$(call checksums,openroad)
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
+	$(call PNR_STAGE,$(FLOW_DIR)/1_floorplan.log,flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.sha256
+	$(call PNR_STAGE,$(FLOW_DIR)/2_pdn.log,flow/pdn.tcl)
+
+$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.sha256
+	$(call PNR_STAGE,$(FLOW_DIR)/3_place.log,flow/place.tcl)
+
+$(FLOW_DIR)/3_place.png: $(FLOW_DIR)/image.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/3_place_image.log
+
+.PHONY: synth floorplan pdn place
+synth: $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.png
+	@grep -h "^floorplan:\|^clone:\|^scan: scan_en" $(FLOW_DIR)/1_floorplan.log $(FLOW_DIR)/3_place.log
+	@cat $(FLOW_DIR)/reports/place_summary.rpt
+
+# checks on the placed design
+
+.PHONY: check-floorplan check-floorplan-case check-fanout check-fanout-case eqcheck early
+check-floorplan: $(FLOW_DIR)/3_place.def
+	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/check_floorplan.tcl
+
+# the case mirrors a north macro and puts a cell into a halo, which the check must refuse
+check-floorplan-case: $(FLOW_DIR)/3_place.def
+	! LAYOUT_DEF=$(FLOW_DIR)/3_place.def CHECK_CASE=tests/cases/floorplan_mirrored_macro.tcl \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_case.log
+	grep -q "orientation" $(FLOW_DIR)/check_floorplan_case.log
+	grep -q "halo" $(FLOW_DIR)/check_floorplan_case.log
+	@echo "check-floorplan-case: the check refused the case"
+
+check-fanout: $(FLOW_DIR)/3_place.def
+	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/fanout_report.tcl
+
+# the globally placed design, before cloning, is the report's bad input
+check-fanout-case: $(FLOW_DIR)/3_place.def
+	! LAYOUT_DEF=$(FLOW_DIR)/3_global.def $(PNR) scripts/fanout_report.tcl > $(FLOW_DIR)/check_fanout_case.log
+	grep -q "FAIL" $(FLOW_DIR)/check_fanout_case.log
+	@echo "check-fanout-case: the report refused the design before cloning"
+
+eqcheck: $(FLOW_DIR)/3_place.def
+	$(EQUIV_RUN)
+
+early: $(FLOW_DIR)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/3_place.def --out build/signoff-early
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# sign-off and continuous integration
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: bench function ci
+# the bench on the RTL, in the sign-off command's own Verilator runs
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+# bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+ci: function place check-floorplan check-floorplan-case check-fanout check-fanout-case eqcheck early
+	@echo "ci: every step passed"

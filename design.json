@@ -42,7 +42,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=framing",
@@ -51,7 +51,8 @@
       "+test=window",
       "+test=backpressure",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -255,6 +255,8 @@ Scan
 ----
 
 ``scan_mode`` high bypasses the reset synchronizer, so that ``rst_n`` resets the block
-directly, and holds every SRAM enable low. ``scan_en`` high shifts the 16 chains, from
+directly, and holds every SRAM enable low. With ``scan_mode`` high the logic leaves reset
+at edge r, the first edge at which ``rst_n`` is sampled high, and ``s_fe_tready`` is high
+after edge r. ``scan_en`` high shifts the 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, and opens every clock gate. In the RTL the scan
 outputs are tied low; the chains are stitched in the layout.

@@ -131,6 +131,7 @@ package srch_model;
   class searcher;
 
     int num_corr;
+    bit scan_mode;
 
     // cell table
     bit valid[SLOTS];
@@ -181,6 +182,7 @@ package srch_model;
 
     function new(int num_corr = 32);
       this.num_corr = num_corr;
+      scan_mode = 1'b0;
       build_sequences();
       edge_count = 0;
       wakes_done = 0;
@@ -247,9 +249,10 @@ package srch_model;
         return;
       end
 
+      // scan_mode bypasses the two synchronizer flops
       if (state == PARSE_RESET) begin
         reset_count++;
-        if (reset_count == 3) begin
+        if (reset_count == (scan_mode ? 1 : 3)) begin
           state = PARSE_DISCARD;
           fe_ready = 1'b1;
         end

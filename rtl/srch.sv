@@ -1,7 +1,7 @@
 module srch
   import srch_pkg::*;
 #(
-  parameter int NUM_CORR = 32
+  parameter int NUM_CORR = 24
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

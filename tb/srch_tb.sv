@@ -6,7 +6,7 @@ module srch_tb;
 
   localparam longint WATCHDOG_EDGES = 400000;
   localparam longint STALL_EDGES = 50000;
-  localparam int NUM_CORR = 32;
+  localparam int NUM_CORR = 24;
 
   logic        clk_core = 1'b0;
   logic        rst_n = 1'b1;
@@ -245,7 +245,7 @@ module srch_tb;
     last_write = model.edge_count - 4;
     first_read = model.capture_edge + MEASURE_START;
     cycles = (last_write - first_read + 1 + model.wake_cells - 1) / model.wake_cells;
-    if (model.wake_cells == NUM_CORR && cycles > cell_cycles_max)
+    if (model.wake_cells == SLOTS && cycles > cell_cycles_max)
       cell_cycles_max = cycles;
   endtask
 
@@ -285,20 +285,29 @@ module srch_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
-  // the word with TLAST after a reset must transfer at edge r + 3
-  task automatic reset_block(int hold);
+  // the word with TLAST after a reset must transfer at edge r + 3, or r + 1 in scan mode
+  task automatic reset_block(int hold, bit leave_scan = 1'b0);
     int count;
     int transfers;
+    int latency;
     count = resets;
     reset_hold = hold;
     while (resets == count)
       @(negedge clk_core);
+
+    // scan_mode changes only while rst_n is low
+    if (leave_scan) begin
+      scan_mode = 1'b0;
+      model.scan_mode = 1'b0;
+    end
+    latency = scan_mode ? 1 : 3;
+
     transfers = fe_transfers;
     while (fe_transfers == transfers)
       @(negedge clk_core);
-    if (fe_transfer_edge != reset_release_edge + 3)
-      fail($sformatf("first word after reset transferred at edge %0d, expected r + 3 = %0d",
-                     fe_transfer_edge, reset_release_edge + 3));
+    if (fe_transfer_edge != reset_release_edge + latency)
+      fail($sformatf("first word after reset transferred at edge %0d, expected r + %0d = %0d",
+                     fe_transfer_edge, latency, reset_release_edge + latency));
   endtask
 
   // packets
@@ -480,7 +489,7 @@ module srch_tb;
     finish_wake();
 
     if (cell_cycles_max == 0)
-      fail("no measure phase of 32 cells was seen");
+      fail($sformatf("no measure phase of %0d cells was seen", SLOTS));
     $display("FIGURE cell_cycles %0d", cell_cycles_max);
   endtask
 
@@ -488,7 +497,7 @@ module srch_tb;
     cell_t cells[$];
     cells.push_back(make_cell(2, 40, 0, 100, 4));
     cells.push_back(make_cell(5, 41, 200, 30000, 3));
-    cells.push_back(make_cell(9, 42, 482, 38399, 4));
+    cells.push_back(make_cell(9, 42, 514 - NUM_CORR, 38399, 4));
 
     // clean wake
     wake(cells, 6.0, 10.0, 8.0);
@@ -510,10 +519,10 @@ module srch_tb;
     finish_wake();
 
     // clean wake, no configuration packet
-    place(cells[2], 30, 9.0, 2.0);
+    place(cells[2], NUM_CORR - 2, 9.0, 2.0);
     synthesize(8.0);
     send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
-    expect_top(cells[2], 30, "after long slot");
+    expect_top(cells[2], NUM_CORR - 2, "after long slot");
     expect_error(1'b0, "after long slot");
     finish_wake();
 
@@ -532,8 +541,8 @@ module srch_tb;
 
     // timing entry cut by TLAST, then a slot header with TLAST: no samples, every ecio -512
     cells.push_back(make_cell(7, 40, 10, 500, 4));
-    cells.push_back(make_cell(1, 42, 482, 38399, 4));
-    cells.push_back(make_cell(12, 7, 482, 38399, 4));
+    cells.push_back(make_cell(1, 42, 514 - NUM_CORR, 38399, 4));
+    cells.push_back(make_cell(12, 7, 514 - NUM_CORR, 38399, 4));
     send_cell_list(cells);
     send(16'h2000, 1'b0);
     send({5'd5, 2'b00, 9'd201}, 1'b0);
@@ -598,6 +607,15 @@ module srch_tb;
       @(negedge clk_core);
     reset_block(4);
     dsp_mode = 0;
+    wake(cells, 4.0, 10.0, 8.0);
+
+    // scan mode bypasses the synchronizer, and no wake runs in it because the SRAMs are off
+    scan_mode = 1'b1;
+    model.scan_mode = 1'b1;
+    wait_edges(3);
+    reset_block(4);
+    wait_edges(20);
+    reset_block(4, 1'b1);
     wake(cells, 4.0, 10.0, 8.0);
   endtask
 
@@ -735,6 +753,54 @@ module srch_tb;
     end
   endtask
 
+  // every offset at low level, with k at its reset value
+  task automatic test_sweep();
+    cell_t  cells[$];
+    int     peak[SLOTS];
+    longint previous[SLOTS];
+
+    // low four bits of every table word kept off 4, so that a k taken from the wrong packet shows
+    for (int s = 0; s < SLOTS; s++) begin
+      cells.push_back(make_cell(s, 16 * s, 16 * ((7 * s) % 31), 16 * ((797 * s) % 2400), 0));
+      peak[s] = s % NUM_CORR;
+      place(cells[s], peak[s], 0.15 + real'(rng.range(0, 100)) / 1000.0,
+            real'(rng.range(0, 628)) / 100.0);
+    end
+
+    // the same noise-free slot in every wake, so that each peak settles within P/2 from the third wake
+    synthesize(0.0);
+
+    // k = 0 everywhere before the reset, so that a k register that misses the reset shows
+    send_filter(cells);
+    while (fe_queue.size() > 0 || fe_presented)
+      @(negedge clk_core);
+    wait_edges(8);
+    reset_block(5);
+
+    // no filter packet from here on
+    send_cell_list(cells);
+    send_timing(cells);
+    for (int w = 0; w < 4; w++) begin
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      wait_first_record();
+      if (model.wake_cells != SLOTS)
+        fail($sformatf("model measures %0d cells, expected %0d", model.wake_cells, SLOTS));
+      foreach (model.results[n])
+        if (model.results[n].offset != peak[model.results[n].slot])
+          fail($sformatf("stimulus check, slot %0d peaks at offset %0d, expected %0d",
+                         model.results[n].slot, model.results[n].offset,
+                         peak[model.results[n].slot]));
+      for (int s = 0; s < SLOTS; s++) begin
+        longint difference;
+        difference = model.energy[s][peak[s]] - previous[s];
+        if (w >= 2 && 2 * (difference < 0 ? -difference : difference) > previous[s])
+          fail($sformatf("stimulus check, wake %0d does not use k at the peak of slot %0d", w + 1, s));
+        previous[s] = model.profile[s][peak[s]];
+      end
+      finish_wake();
+    end
+  endtask
+
   task automatic test_random();
     int wakes;
     bit interrupt;
@@ -798,6 +864,7 @@ module srch_tb;
       "window": test_window();
       "backpressure": test_backpressure();
       "random": test_random();
+      "sweep": test_sweep();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -7,7 +7,7 @@ foreach lef $cell_lefs {
 read_def $flow_dir/3_place.def
 
 gui::set_display_controls "Layers/*" visible false
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+foreach layer {Metal4 Metal5} {
   gui::set_display_controls "Layers/$layer" visible true
 }
 gui::set_display_controls "Layers/TopMetal1" visible true
@@ -15,4 +15,4 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/*" visible true
-save_image -width 640 $flow_dir/3_place.png
+save_image -width 480 $flow_dir/3_place.png

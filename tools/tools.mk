@@ -56,3 +56,6 @@ tools-check:
 	@laypnr -version | head -n 1
 	@$(EQUIV) --version | head -n 1
 	@$(SIM) --version | head -n 1
+
+# a four-state simulation, with the words TOP SOURCES.. PLUSARGS..; the kit's cell models run without their timing
+SIM_RUN = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify --top

@@ -11,6 +11,8 @@ SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
 export SYNTH_DIR FLOW_DIR
 
+include scripts/checks.mk
+
 .PHONY: all
 all: place
 
@@ -72,9 +74,69 @@ place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.png
 	@grep -h "^floorplan:\|^clone:\|^scan: scan_en" $(FLOW_DIR)/1_floorplan.log $(FLOW_DIR)/3_place.log
 	@cat $(FLOW_DIR)/reports/place_summary.rpt
 
+# clock tree, routing and the final views
+
+CTS_INPUTS := $(FLOW_DIR)/3_place.def $(SDC) flow/cts.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
+  flow/settings.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/4_cts.def $(SDC) flow/route.tcl flow/read_corners.tcl flow/settings.tcl
+FINAL_INPUTS := $(FLOW_DIR)/5_route.def $(SDC) flow/final.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
+  flow/settings.tcl
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+# the SRAMs' bit-cell kit holds a few cells that are empty by design
+GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(FLOW_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call checksums,$(PNR))
+
+$(FLOW_DIR)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call checksums,$(PNR))
+
+$(FLOW_DIR)/final.sha256: $(FINAL_INPUTS) FORCE
+	$(call checksums,$(PNR))
+
+$(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) FORCE
+	$(call checksums,klayout)
+
+$(FLOW_DIR)/final_image.sha256: $(FLOW_DIR)/final.def flow/final_image.tcl FORCE
+	$(call checksums,openroad)
+
+$(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/cts.sha256
+	$(call PNR_STAGE,$(FLOW_DIR)/4_cts.log,flow/cts.tcl)
+
+$(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.sha256
+	$(call PNR_STAGE,$(FLOW_DIR)/5_route.log,flow/route.tcl)
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha256
+	$(call PNR_STAGE,$(FLOW_DIR)/6_final.log,flow/final.tcl)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha256
+	klayout -b -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@ \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd allow_empty='$(GDS_EMPTY)' > $(FLOW_DIR)/6_gds.log 2>&1 || { tail -n 5 $(FLOW_DIR)/6_gds.log; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/6_gds.log
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final_image.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/final_image.tcl > $(FLOW_DIR)/6_final_image.log
+
+.PHONY: cts route final gds
+cts: $(FLOW_DIR)/4_cts.def
+	@cat $(FLOW_DIR)/reports/cts_insertion.rpt
+route: $(FLOW_DIR)/5_route.def
+	@cat $(FLOW_DIR)/reports/route_global.rpt
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+	@cat $(FLOW_DIR)/reports/final_summary.rpt
+gds: $(FLOW_DIR)/final.gds
+
 # checks on the placed design
 
-.PHONY: check-floorplan check-floorplan-case check-fanout check-fanout-case eqcheck early
+.PHONY: check-floorplan check-floorplan-case check-fanout check-fanout-case equivalence early
 check-floorplan: $(FLOW_DIR)/3_place.def
 	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/check_floorplan.tcl
 
@@ -95,7 +157,7 @@ check-fanout-case: $(FLOW_DIR)/3_place.def
 	grep -q "FAIL" $(FLOW_DIR)/check_fanout_case.log
 	@echo "check-fanout-case: the report refused the design before cloning"
 
-eqcheck: $(FLOW_DIR)/3_place.def
+equivalence: $(FLOW_DIR)/3_place.def
 	$(EQUIV_RUN)
 
 early: $(FLOW_DIR)/3_place.def
@@ -118,5 +180,6 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-ci: function place check-floorplan check-floorplan-case check-fanout check-fanout-case eqcheck early
+ci: function place check-floorplan check-floorplan-case check-fanout check-fanout-case check-stages check-stages-case \
+  check-scan check-scan-case check-reset check-reset-case check-insertion-case equivalence early
 	@echo "ci: every step passed"

@@ -1,0 +1,62 @@
+# the placed design until the final database exists
+CHECK_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
+CHECK_SPEF ?=
+SCAN_LOG ?= $(FLOW_DIR)/3_place.log
+CHECK_DIR ?= $(FLOW_DIR)/checks
+
+.PHONY: check-stages check-stages-case check-insertion check-insertion-case check-scan check-scan-case \
+  check-reset check-reset-case
+
+# energy path stages
+check-stages: $(CHECK_DEF)
+	LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) $(PNR) scripts/stage_report.tcl
+
+# the case clocks the profile read registers late, so the read stage and E2 drift apart
+check-stages-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	! LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) CHECK_CASE=tests/cases/stage_late_read_clock.tcl \
+	  $(PNR) scripts/stage_report.tcl > $(CHECK_DIR)/stage_report_case.log
+	grep "^spread" $(CHECK_DIR)/stage_report_case.log
+	grep -q "^stage_report: FAIL" $(CHECK_DIR)/stage_report_case.log
+	@echo "check-stages-case: the report refused the late read clock"
+
+# clock insertion delay
+check-insertion: $(CHECK_DEF)
+	LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) $(PNR) scripts/insertion_delay.tcl
+
+# the placed design, which has no clock tree, is the check's bad input
+check-insertion-case: $(FLOW_DIR)/3_place.def
+	@mkdir -p $(CHECK_DIR)
+	! LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/insertion_delay.tcl > $(CHECK_DIR)/insertion_delay_case.log
+	grep "no clock tree" $(CHECK_DIR)/insertion_delay_case.log
+	@echo "check-insertion-case: the check refused the design without a tree"
+
+# scan shift through every chain
+check-scan: $(CHECK_NETLIST)
+	SIM_RUN="$(SIM_RUN)" scripts/scan_shift.sh $(CHECK_NETLIST) $(SCAN_LOG) $(CHECK_DIR)/scan
+
+# the case trades two scan data connections in a copy of the netlist
+check-scan-case: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/scan_case
+	tclsh tests/cases/scan_swapped_netlist.tcl $(CHECK_NETLIST) $(CHECK_DIR)/scan_case/swapped.v
+	! SIM_RUN="$(SIM_RUN)" scripts/scan_shift.sh $(CHECK_DIR)/scan_case/swapped.v $(SCAN_LOG) $(CHECK_DIR)/scan_case \
+	  > $(CHECK_DIR)/scan_shift_case.log
+	grep "wrong" $(CHECK_DIR)/scan_shift_case.log | grep -v " 0 wrong"
+	grep -q "chains do not shift" $(CHECK_DIR)/scan_shift_case.log
+	@echo "check-scan-case: the simulation refused the swapped chains"
+
+# control outputs after reset, on the RTL and on the netlist
+check-reset: $(CHECK_NETLIST)
+	SIM_RUN="$(SIM_RUN)" scripts/reset_check.sh $(CHECK_DIR)/reset/rtl.log $(RTL)
+	SIM_RUN="$(SIM_RUN)" scripts/reset_check.sh $(CHECK_DIR)/reset/netlist.log $(CHECK_NETLIST)
+
+# the case is a copy of the RTL whose output register leaves tlast_q out of its reset
+RESET_CASE_DIR = $(CHECK_DIR)/reset_case
+check-reset-case:
+	tests/cases/reset_without_tlast.sh $(RESET_CASE_DIR)/rtl
+	! SIM_RUN="$(SIM_RUN)" scripts/reset_check.sh $(RESET_CASE_DIR)/rtl.log $(patsubst rtl/%,$(RESET_CASE_DIR)/rtl/%,$(RTL)) \
+	  > $(RESET_CASE_DIR)/reset_check.log
+	grep -m 3 "m_dsp_tlast x" $(RESET_CASE_DIR)/reset_check.log
+	grep -q "a control output is unknown" $(RESET_CASE_DIR)/rtl.log
+	@echo "check-reset-case: the simulation found the unknown output"

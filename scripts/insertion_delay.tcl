@@ -1,0 +1,102 @@
+source flow/settings.tcl
+source flow/location.tcl
+source flow/broadcast.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+source flow/read_kit.tcl
+read_def $::env(LAYOUT_DEF)
+set block [ord::get_db_block]
+
+# a clock that reaches its sinks through no buffer or inverter has no tree yet
+set clock_port [$block findBTerm clk_core]
+if {$clock_port eq "NULL"} {
+  puts "insertion_delay: no port clk_core"
+  exit 1
+}
+lassign [sinks_through_repeaters [$clock_port getNet]] clock_sinks clock_repeaters
+if {![llength $clock_repeaters]} {
+  puts "insertion_delay: FAIL, no clock tree on clk_core ([llength $clock_sinks] pins hang on the port's net)"
+  exit 1
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics
+if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
+  read_spef $::env(LAYOUT_SPEF)
+  set parasitics "extracted ([file tail $::env(LAYOUT_SPEF)])"
+} else {
+  source $rc_file
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# late arrival of the rising edge at every flop and SRAM clock pin
+set insertion_limit 2.7
+set flops {}
+set memories {}
+set untimed {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend untimed [get_full_name $pin]
+    continue
+  }
+  if {[string match $macro_pattern [get_property [get_property $pin instance] ref_name]]} {
+    lappend memories [list [get_full_name $pin] $arrival]
+  } else {
+    lappend flops $arrival
+  }
+}
+if {![llength $flops]} {
+  puts "insertion_delay: FAIL, no flop clock pin has an arrival"
+  exit 1
+}
+
+set flop_max [tcl::mathfunc::max {*}$flops]
+set flop_min [tcl::mathfunc::min {*}$flops]
+set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+set all [concat $flops [lmap memory $memories {lindex $memory 1}]]
+set latest [tcl::mathfunc::max {*}$all]
+set earliest [tcl::mathfunc::min {*}$all]
+
+puts "clock insertion delay at the slow corner, propagated clock, late derate, $parasitics"
+puts ""
+puts [format "%-44s %6s %10s %10s" sinks count "max (ns)" "min (ns)"]
+puts [format "%-44s %6d %10.3f %10.3f   mean %.3f" flops [llength $flops] $flop_max $flop_min $flop_mean]
+foreach memory [lsort -index 0 $memories] {
+  lassign $memory name arrival
+  puts [format "%-44s %6d %10.3f %10.3f" $name 1 $arrival $arrival]
+}
+puts ""
+puts [format "max %.3f ns, min %.3f ns, skew %.3f ns, limit %.1f ns" $latest $earliest [expr {$latest - $earliest}] \
+  $insertion_limit]
+foreach memory [lsort -index 0 $memories] {
+  lassign $memory name arrival
+  puts [format "%-44s leads the flops' mean by %.3f ns (%.3f to %.3f)" $name [expr {$flop_mean - $arrival}] \
+    [expr {$flop_min - $arrival}] [expr {$flop_max - $arrival}]]
+}
+
+set failures 0
+if {[llength $untimed]} {
+  puts "[llength $untimed] clock pins have no arrival, first [lindex $untimed 0]"
+  incr failures
+}
+if {[llength $memories] != [llength [get_cells -quiet -filter "ref_name =~ $macro_pattern"]]} {
+  puts "[llength $memories] SRAM clock pins timed, [llength [get_cells -quiet -filter "ref_name =~ $macro_pattern"]] SRAMs"
+  incr failures
+}
+if {$latest > $insertion_limit} {
+  puts [format "insertion delay %.3f ns is above %.1f ns" $latest $insertion_limit]
+  incr failures
+}
+if {$failures} {
+  puts "insertion_delay: FAIL"
+  exit 1
+}
+puts "insertion_delay: pass"
+exit 0

@@ -78,7 +78,8 @@ place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.png
 
 CTS_INPUTS := $(FLOW_DIR)/3_place.def $(SDC) flow/cts.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
   flow/settings.tcl
-ROUTE_INPUTS := $(FLOW_DIR)/4_cts.def $(SDC) flow/route.tcl flow/read_corners.tcl flow/settings.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/4_cts.def $(SDC) flow/route.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
+  flow/settings.tcl
 FINAL_INPUTS := $(FLOW_DIR)/5_route.def $(SDC) flow/final.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
   flow/settings.tcl
 

@@ -25,7 +25,7 @@ while {[llength $level] > $scan_enable_fanout} {
   set index 0
   foreach group [split_by_location $level $scan_enable_fanout] {
     incr index
-    set buffer [odb::dbInst_create $block $buffer_master ${scan_enable_port}_tree${depth}_$index]
+    set buffer [odb::dbInst_create $block $buffer_master ${scan_enable_port}_buffer${depth}_$index]
     set net [odb::dbNet_create $block ${scan_enable_port}_tree${depth}_$index]
     [$buffer findITerm X] connect $net
     foreach item $group {

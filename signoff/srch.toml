@@ -38,5 +38,9 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizer so that the tester drives the reset directly"
 
+[decks]
+# over 10,000 cells a release leaves the extra rules out, and they take most of the run
+extra_rules = false
+
 [power]
 workload = "test=workload"

@@ -26,6 +26,7 @@ endef
 # holds from the first clock. scan_out is taken off both netlists and scan_en is held low. eqcheck refuses paths
 # through links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
 EQUIV_DIR = $(realpath build)/eqcheck
+EQUIV_NETLIST ?= $(FLOW_DIR)/3_place.v
 EQUIV_JOB = sed -e "s|@LIBS@|$(foreach lib,$(KIT_LIBS),'in/$(notdir $(lib))',)|; s|,\]|]|; s|@THREADS@|$(THREADS)|"
 STRIP_SCAN_OUT = perl -0pe 's/,\s*scan_out\);/);/; s/\n\s*output \[15:0\] scan_out;/\n wire [15:0] scan_out;/'
 define EQUIV_RUN
@@ -37,7 +38,7 @@ define EQUIV_RUN
 	cp $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_DIR)/in/synth.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(STRIP_SCAN_OUT) $(SYNTH_DIR)/$(DESIGN).v > $(EQUIV_DIR)/in/synth_noscan.v
-	$(STRIP_SCAN_OUT) $(FLOW_DIR)/3_place.v > $(EQUIV_DIR)/in/placed_noscan.v
+	$(STRIP_SCAN_OUT) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/placed_noscan.v
 	$(EQUIV_JOB) tools/eqcheck_rtl.yaml > $(EQUIV_DIR)/rtl.yaml
 	$(EQUIV_JOB) tools/eqcheck_layout.yaml > $(EQUIV_DIR)/layout.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config rtl.yaml > rtl.log 2>&1 || { tail -n 5 rtl.log; exit 1; }

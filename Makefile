@@ -172,7 +172,7 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: bench function ci
+.PHONY: bench function ci signoff own-checks
 # the bench on the RTL, in the sign-off command's own Verilator runs
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
@@ -184,3 +184,15 @@ function:
 ci: function place check-floorplan check-floorplan-case check-fanout check-fanout-case check-stages check-stages-case \
   check-scan check-scan-case check-reset check-reset-case check-insertion-case equivalence early
 	@echo "ci: every step passed"
+
+# the whole sign-off on the final layout, then the own checks on the same layout; a failing sign-off still
+# runs the own checks, and the target fails when either does
+FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_SPEF=$(FLOW_DIR)/final.spef
+
+own-checks: $(FLOW_DIR)/final.def
+	$(MAKE) --no-print-directory check-stages check-insertion check-scan check-reset $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
+
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN); status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status

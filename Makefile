@@ -196,3 +196,38 @@ own-checks: $(FLOW_DIR)/final.def
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN); status=$$?; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC)))
+HANDOFF_INPUTS := $(addprefix $(FLOW_DIR)/final.,odb def v spef sdc gds) $(SDC) flow/handoff_abstract.tcl \
+  flow/handoff_timing.tcl flow/handoff_check.tcl flow/settings.tcl
+export HANDOFF_DIR
+
+$(HANDOFF_DIR)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
+	$(call checksums,$(PNR) $(HANDOFF_CORNERS))
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef): $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_DIR)/handoff.sha256
+	cp $(FLOW_DIR)/final.$* $@
+
+$(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC))): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/handoff.sha256
+	cp constraints/$*.sdc $@
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v &: $(HANDOFF_DIR)/handoff.sha256
+	$(call PNR_STAGE,$(HANDOFF_DIR)/abstract.log,flow/handoff_abstract.tcl)
+
+# each corner's view is written in a session of its own, since with several corners loaded every view takes
+# the slow corner's clock-to-output delays
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: export HANDOFF_CORNER = $*
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/handoff.sha256
+	$(call PNR_STAGE,$(HANDOFF_DIR)/timing_$*.log,flow/handoff_timing.tcl)
+
+.PHONY: handoff
+.NOTPARALLEL: handoff
+handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v $(HANDOFF_LIBS)
+	HANDOFF_LIBS="$(HANDOFF_LIBS)" openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl \
+	  | tee $(HANDOFF_DIR)/check.log
+	@grep -H "^worst slack" $(HANDOFF_DIR)/timing_*.log

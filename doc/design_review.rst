@@ -132,6 +132,6 @@ wrong result in a reachable case; low is a gap in the documents.
        adds at most 2^20 and nine add at most 9,437,184, below 2^24 - 1.
      - low
      - The format keeps its saturation, as the specification asks, and the interface
-       document states that it never acts. Its branch is excluded from coverage with this
-       reason, and mutants on it can only survive.
+       document states that it never acts. Its branch stays uncovered (branch coverage
+       is 99.6%), and a mutant on it can only survive.
      - bench run ``backpressure`` drives full-scale clipped signals (E of about 9.29 M)

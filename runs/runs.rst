@@ -14,9 +14,22 @@ synthesis, NUM_CORR 32      7ba0871 synthesis    -0.82     \-     \-     \-     
 placement, NUM_CORR 32      7ba0871 placement    0.00      0.00   \-     \-        \-       61%   \-
 synthesis, NUM_CORR 24      96a6a7f synthesis    -1.22     \-     \-     \-        \-       \-    577,130
 placement, NUM_CORR 24      96a6a7f placement    0.00      0.00   0.94   \-        \-       60%   712,460
+route, clusters 60 um       f84b1fa routed       0.00      0.00   0.089  0         0        62%   \-
+route, clusters 120 um      f84b1fa routed       0.00      0.00   0.040  0         0        62%   \-
+route, SRAM hold margin     f84b1fa routed       0.00      0.00   0.068  0         0        61%   \-
+sign-off, whole             bc20b26 sign-off     0.00      0.00   0.068  0         0        61%   741,133
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
+
+Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
+at placement, +0.75 ns after routing and at sign-off. Hold is the worst of the slow and
+fast corners. The DRC column counts the router's violations at the flow's end and the
+kit deck's markers at sign-off.
 
 Records:
 
 - First synthesis and the choice of NUM_CORR
 - First placement
+- First clock tree and routing
+- First whole sign-off run
+
+The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f.

@@ -1,0 +1,75 @@
+First whole sign-off run
+========================
+
+The whole sign-off run (``signoff run signoff/srch.toml -j 12 --record``) on the routed
+layout of commit bc20b26, with the kit's main DRC rules (the extra rules are left out, as
+at a release of over 10,000 cells). It took 16 minutes and wrote the figures of
+``runs/signoff.csv``. A run just before it on the same layout failed only on pending rows
+that nothing failed under any more, and on the missing record; the rows were removed.
+
+Verdict lines, as printed:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  placement    3 of 3 items passed, 75 s
+   PASS  grid         7 of 7 items passed, 97 s
+   PASS  bench        12 of 12 items passed, 101 s
+   PASS  antenna      1 of 1 items passed, 120 s
+   PASS  crossings    4 of 4 items passed, 126 s
+   PASS  macros       11 of 11 items passed, 156 s
+   PASS  parasitics   3 of 3 items passed, 194 s
+   PASS  electrical   19 of 19 items passed, 195 s
+   PASS  slack        39 of 39 items passed, 199 s
+   PASS  corners      12 of 12 items passed, 200 s
+   PASS  coverage     3 of 3 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 330 s
+   PASS  gatesim      18 of 18 items passed, 368 s
+   PASS  exceptions   3 of 3 items passed, 407 s
+   PASS  constrained  19 of 19 items passed, 407 s
+   PASS  clocks       10 of 10 items passed, 408 s
+   PASS  sdc          20 of 20 items passed, 408 s
+   PASS  power        3 of 3 items passed, 413 s
+   PASS  routing      6 of 6 items passed, 558 s
+   PASS  ir           2 of 2 items passed, 562 s
+   PASS  mutants      2 of 2 items passed, 615 s
+   PASS  rtl          7 of 7 items passed, 770 s
+   PASS  lvs          11 of 11 items passed, 901 s
+   PASS  drc          3 of 3 items passed, 970 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS srch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures from its report:
+
+=================================== ==============================
+Figure                              Value
+=================================== ==============================
+setup slack, func, slow             +0.748 ns
+hold slack, func, fast              +0.068 ns
+setup / hold, shift, slow / fast    +32.93 / +0.068 ns
+clock latency, skew, slew           1.394 ns, 0.107 ns, 53 ps
+port skew                           0.060 ns
+power on the workload (typical)     37.07 mW
+static IR drop                      0.07% (0.9 mV)
+coverage                            100% of lines, 99.6% of branches
+mutants caught                      96.7% of 30, 95% of 20 in control logic
+DRC markers, router violations      0, 0
+die, core                           2.264 mm2, 2.198 mm2
+utilization                         61.5%
+=================================== ==============================
+
+Notes that the run printed and that bear on the result: the RTL check compared only with
+``scan_en`` and ``scan_mode`` low and left the scan outputs out; 203 of its 20,582 compare
+points rest on 20,000 random cycles; the SRAMs are black boxes to DRC and LVS; two
+mutants survive (an SRAM wrapper's read enable during writes).
+
+The own checks on the same layout pass: insertion delay 1.336 to 1.443 ns at the flops
+against 2.7 ns, stage spread 0.808 ns against 1.628 ns, scan shift through all 16 chains,
+and no control output unknown after reset. Equivalence of the final netlist with the
+RTL passes in two steps.

@@ -95,12 +95,13 @@ wrong result in a reachable case; low is a gap in the documents.
      - bench runs ``reset`` and ``random``: after every reset a TLAST word presented from
        the release must transfer at edge r + 3
    * - 11
-     - At window start 482 the last accumulate cycle shifts samples 5,120 and 5,121 into
-       taps 34 and 35, so a plain replay reads word 1,280 (bank 2, address 256), which no
+     - At the largest window start (482 at 32 correlators, 490 at 24) the last
+       accumulate cycles shift samples from 5,120 on into taps that no correlator uses,
+       so a plain replay reads word 1,280 (bank 2, address 256) and beyond, which no
        capture writes.
      - low
-     - Replay reads stop at word 1,279. Taps 34 and 35 feed no correlator, since
-       correlator d takes taps d and d + 2.
+     - Replay reads stop at word 1,279. Taps from ``NUM_CORR`` + 2 on feed no
+       correlator, since correlator d takes taps d and d + 2.
      - bench run ``window`` at the maximum
    * - 12
      - ``s_fe_tready`` comes from a register, so after the 5,120th sample of a long slot a

@@ -79,7 +79,7 @@ Cell list
   valid, or names it with a code number other than the one it holds.
 
 Timing
-  The window start ranges from 0 to 514 - ``NUM_CORR`` (482 at 32) and the chip offset
+  The window start ranges from 0 to 514 - ``NUM_CORR`` (490 at 24) and the chip offset
   from 0 to 38,399. An entry with either field out of range is refused: the slot's
   window start and chip offset keep their values, its valid bit is cleared, and the
   wake's error flag is set. A TLAST on the first word of an entry ends the packet, drops
@@ -206,8 +206,8 @@ next record valid                       after the edge of the previous record's 
 ``s_fe_tready`` high again              after edge T_L + 1, T_L the edge of the TLAST transfer
 ======================================= =====================================================
 
-So at ``NUM_CORR`` = 32 the first record of a wake of N cells is valid after edge
-T_c + 1,250 + 1,168 (N - 1), and with ``m_dsp_tready`` high the records transfer on
+So at ``NUM_CORR`` = 24 the first record of a wake of N cells is valid after edge
+T_c + 1,242 + 1,168 (N - 1), and with ``m_dsp_tready`` high the records transfer on
 consecutive edges. Between the last profile write and the first record there are four
 edges: the peak register, the Ec/Io register, the insertion into the ranked list and the
 output register.
@@ -217,7 +217,7 @@ the one at T_c, after which it is low.
 
 The figure ``cell_cycles`` of a measure phase is the number of edges from its first
 snapshot read to its last profile write, inclusive, divided by its number of cells and
-rounded up. At ``NUM_CORR`` = 32 and N = 32 it is ceil((31 x 1,168 + 1,199) / 32) = 1,169,
+rounded up. At ``NUM_CORR`` = 24 and N = 32 it is ceil((31 x 1,168 + 1,191) / 32) = 1,169,
 against the limit of 1,200 of the specification's throughput target.
 
 Reset

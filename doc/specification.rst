@@ -61,8 +61,9 @@ Module                           Function
 ================================ ===============================================================
 
 The sizing parameter ``NUM_CORR`` sets the number of correlators, one per half-chip
-offset of the search window. It may be 24 to 32. It is set after the first synthesis to
-come nearest 31,000 cells.
+offset of the search window. It may be 24 to 32, and was set after the first synthesis
+to come nearest 31,000 cells: 36,456 logic cells at 32 and 31,606 at 24, so it is 24, a
+search window of 12 chips.
 
 Data path
 ---------
@@ -120,8 +121,8 @@ first record, after the last cell        W + 4
 
 A cell needs 1,161 reads and 7 cycles of turnaround. Its last dump drains while the
 next cell fills its delay line, and the next dump comes 128 cycles later. At
-``NUM_CORR`` = 32 and 32 cells the measure phase takes 31 x 1,168 + 1,199 = 37,407
-cycles, or 1,169 a cell, against the limit of 1,200.
+``NUM_CORR`` = 24 and 32 cells the measure phase takes 31 x 1,168 + 1,191 = 37,399
+cycles, or 1,169 a cell when rounded up, against the limit of 1,200.
 
 Energy and filter pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,19 +207,28 @@ that the block balances with the front end and the finger blocks on the same clo
 and the plan is 2.4 ns. The SRAM clock pins may lead the flops by up to 0.5 ns to help
 the read path. IHP's fanout limit of 8 binds the tree too.
 
+The tree is built from the south pin with clusters of at most eight sinks within 120 um
+and a sg13g2_buf_16 root: 1,556 buffers, a mean insertion delay of 1.39 ns at the slow
+corner and a spread of about 0.1 ns over the flops. Clusters of 60 um gave 2,432 buffers
+and 1.71 ns, because they cut the gated register groups into small pieces. An SRAM clock
+pin that leads the flops' mean by more than 0.45 ns gets delay buffers in front of it.
+
 ``rst_n`` is asserted asynchronously and released through ``srch_reset_sync`` (two flops).
 In ``scan_mode`` ``rst_n`` drives the reset directly. Full scan uses 16 chains of equal
-length within one flop, stitched by placement, and no chain ends on a synchronizer's
-first stage. The block holds no key or secret, so scan access is not restricted.
+length within one flop (403 and 404 flops), stitched by placement, and no chain ends on a
+synchronizer's first stage. ``scan_en`` has its own tree of buffers, each driving at most
+eight loads. The block holds no key or secret, so scan access is not restricted.
 
 Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, sized at RTL freeze for 54% starting utilization:
 the synthesized cell area plus the five macros' area over the core area. The macros
-take 3 x 150,102 + 2 x 79,721 = 609,749 um2. With about 0.59 mm2 of cells the core is
-about 2.22 mm2, 1,826 x 1,217 um. Scan flops, the clock tree and repair then add about
-30% to the cell area, for about 63% final utilization.
+take 3 x 150,102 + 2 x 79,721 = 609,749 um2. With the 577,290 um2 of synthesized cells
+at ``NUM_CORR`` = 24 the core is 2.198 mm2, 1,817.28 x 1,209.60 um, inside a die of
+1,837.44 x 1,232.28 um; the core's corner sits on the site, row and track grids. Scan
+flops, the clock tree and repair then add about 28% to the cell area, for 61.5% final
+utilization.
 
 ========================== ==========================================================
 Region                     Content
@@ -234,10 +244,9 @@ band, east                 energy pipeline at the profile SRAMs' pins, Ec/Io, ra
                            output register at the east pins
 ========================== ==========================================================
 
-The south row is 784.48 + 2 x 416.64 = 1,617.8 um of macros. With the west macro flush
-with the core's edge, 20 um halos and a gap of about 90 um for the 36 south pins, it
-takes about 1,768 um of the core's width. Between the rows the band is
-1,217 - 2 x 191.34 - 2 x 20 = 794 um high. Macros keep a 20 um halo, and their pin
+The south row is 784.48 + 2 x 416.64 = 1,617.8 um of macros. With the macros flush with
+the core's edges and 20 um halos, 79.5 um remain between the halos for the 36 south
+pins. Between the rows the band is 1,209.6 - 2 x 191.34 - 2 x 20 = 787 um high. Macros keep a 20 um halo, and their pin
 edges face the band, where the read registers and the hold buffers sit. The SRAMs block
 Metal1 to Metal4, so no signal crosses a macro row.
 

@@ -45,7 +45,7 @@ register, and end in a correlator's dump register or the non-coherent ring:
 The correlator's path is the chip's broadcast (1.3 ns through the copy and three
 buffers), the sign selection of the two sample terms and an 18-bit three-input add into
 the accumulator or the dump register, about 5.3 ns of logic. It meets the period here
-with ideal clocks; the clock tree's skew and the extracted wires of the next milestone
+with ideal clocks; the clock tree's skew and the extracted wires of routing
 will take part of the 0.39 ns, so this path is the first to watch.
 
 Synthesis alone estimated -1.22 ns on the slot power sum of the capture unit (a square

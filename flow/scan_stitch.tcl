@@ -74,10 +74,18 @@ proc output_net {inst pin name} {
 
 # stitch
 set scan_buffer [$db findMaster $scan_port_buffer]
+set order_file [open $flow_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $count / $scan_chains}]
   set last [expr {($chain + 1) * $count / $scan_chains - 1}]
   set members [lrange $order $first $last]
+
+  # names as the netlist spells them, without the database's escapes
+  set names {}
+  foreach inst $members {
+    lappend names [string map {\\ {}} [$inst getName]]
+  }
+  puts $order_file "chain $chain [join $names]"
 
   set scan_in [$block findBTerm ${scan_in_port}\[$chain\]]
   set previous [$scan_in getNet]
@@ -106,3 +114,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   $buffer setPlacementStatus PLACED
   puts "scan: chain $chain has [llength $members] flops"
 }
+close $order_file

@@ -3,10 +3,11 @@ CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 CHECK_NETLIST ?= $(FLOW_DIR)/3_place.v
 CHECK_SPEF ?=
 SCAN_LOG ?= $(FLOW_DIR)/3_place.log
+SCAN_ORDER ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_DIR ?= $(FLOW_DIR)/checks
 
 .PHONY: check-stages check-stages-case check-insertion check-insertion-case check-scan check-scan-case \
-  check-reset check-reset-case
+  check-scan-order-case check-reset check-reset-case
 
 # energy path stages
 check-stages: $(CHECK_DEF)
@@ -32,8 +33,9 @@ check-insertion-case: $(FLOW_DIR)/3_place.def
 	grep "no clock tree" $(CHECK_DIR)/insertion_delay_case.log
 	@echo "check-insertion-case: the check refused the design without a tree"
 
-# scan shift through every chain
-check-scan: $(CHECK_NETLIST)
+# scan order as stitched, then a shift through every chain
+check-scan: $(CHECK_NETLIST) $(SCAN_ORDER)
+	tclsh scripts/scan_order.tcl $(CHECK_NETLIST) $(SCAN_ORDER)
 	SIM_RUN="$(SIM_RUN)" scripts/scan_shift.sh $(CHECK_NETLIST) $(SCAN_LOG) $(CHECK_DIR)/scan
 
 # the case trades two scan data connections in a copy of the netlist
@@ -45,6 +47,17 @@ check-scan-case: $(CHECK_NETLIST)
 	grep "wrong" $(CHECK_DIR)/scan_shift_case.log | grep -v " 0 wrong"
 	grep -q "chains do not shift" $(CHECK_DIR)/scan_shift_case.log
 	@echo "check-scan-case: the simulation refused the swapped chains"
+	$(MAKE) --no-print-directory check-scan-order-case
+
+# the case lets two neighbouring flops of one chain trade places, which keeps every length, so only the order
+# check can see it
+check-scan-order-case: $(CHECK_NETLIST) $(SCAN_ORDER)
+	@mkdir -p $(CHECK_DIR)/scan_case
+	tclsh tests/cases/scan_reordered_netlist.tcl $(CHECK_NETLIST) $(CHECK_DIR)/scan_case/reordered.v
+	! tclsh scripts/scan_order.tcl $(CHECK_DIR)/scan_case/reordered.v $(SCAN_ORDER) > $(CHECK_DIR)/scan_order_case.log
+	grep "position" $(CHECK_DIR)/scan_order_case.log
+	grep -q "^scan_order: FAIL" $(CHECK_DIR)/scan_order_case.log
+	@echo "check-scan-order-case: the order check refused the reordered chain"
 
 # control outputs after reset, on the RTL and on the netlist
 check-reset: $(CHECK_NETLIST)

@@ -63,6 +63,11 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.sha256
 $(FLOW_DIR)/3_place.def: $(FLOW_DIR)/place.sha256
 	$(call PNR_STAGE,$(FLOW_DIR)/3_place.log,flow/place.tcl)
 
+# the placement stage writes these beside its DEF
+$(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_global.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/3_place.def
+
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.def
+
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/image.sha256
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/3_place_image.log
 

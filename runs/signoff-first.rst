@@ -73,3 +73,23 @@ The own checks on the same layout pass: insertion delay 1.336 to 1.443 ns at the
 against 2.7 ns, stage spread 0.808 ns against 1.628 ns, scan shift through all 16 chains,
 and no control output unknown after reset. Equivalence of the final netlist with the
 RTL passes in two steps.
+
+Clean rebuild
+-------------
+
+``make THREADS=8 signoff`` in a fresh clone of commit f96e4df, with an empty build
+folder and an empty home, rebuilt the block from the RTL to GDS and ran the whole
+sign-off, the own checks and equivalence in 21 minutes. The final DEF is byte-identical
+to the one signed off above (the GDS differs only in the date that the stream writer
+puts in its header), and the run compares its figures with ``runs/signoff.csv``:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   spread 0.808 ns, limit 1.628 ns (20% of 8.138 ns)
+   stage_report: pass
+   insertion_delay: pass
+   scan_shift: every chain shifts its pattern through in exactly its length
+   reset: s_fe_tready 1, m_dsp_tvalid 0, m_dsp_tlast 0, known at every check in and after reset
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (final netlist against the synthesized one)

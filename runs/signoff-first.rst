@@ -7,7 +7,26 @@ at a release of over 10,000 cells). It took 16 minutes and wrote the figures of
 ``runs/signoff.csv``. A run just before it on the same layout failed only on pending rows
 that nothing failed under any more, and on the missing record; the rows were removed.
 
-Verdict lines, as printed:
+The first whole run, on the layout of commit f84b1fa's flow (before bc20b26), failed.
+Its netlist reader stopped on the final netlist:
+
+::
+
+   error run: yosys exited with 1: .../layout/final.v:140527: ERROR: Cannot add cell
+     `\scan_en_tree1_1' because a signal with the same name was already created
+   fail slow_1p08V_125C: 758 of 39794 loaded nets have no or partial parasitics
+     (unrouted or open?): scan_en_tree1_1, scan_en_tree1_10, ...
+   error run: signoff itself failed (AttributeError("'NoneType' object has no
+     attribute 'begin_shapes_rec'")); see .../lvs.traceback
+
+The scan-enable tree's buffers and nets had the same names, so every check that reads
+the final netlist (rtl, structure, equiv, crossings, gatesim, power, ir) could not run,
+the parasitics of those nets were not matched, and LVS crashed. The buffers were renamed
+(and the SRAM clock delay nets with them, which could clash the same way); on the
+rebuilt layout every one of those checks passed, LVS included, so the crash is not
+listed as a fault of the command.
+
+Verdict lines of the run on bc20b26, as printed:
 
 ::
 

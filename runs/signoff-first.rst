@@ -7,7 +7,7 @@ at a release of over 10,000 cells). It took 16 minutes and wrote the figures of
 ``runs/signoff.csv``. A run just before it on the same layout failed only on pending rows
 that nothing failed under any more, and on the missing record; the rows were removed.
 
-The first whole run, on the layout of commit f84b1fa's flow (before bc20b26), failed.
+The first whole run, on the first routed layout (built just before commit bc20b26 from the same stage scripts with the old buffer names), failed.
 Its netlist reader stopped on the final netlist:
 
 ::

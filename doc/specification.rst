@@ -40,25 +40,23 @@ broadcast fanout into the correlator array  at most 32 sink pins per register, t
 Units
 -----
 
-================================ ===============================================================
-Module                           Function
-================================ ===============================================================
-``srch_parser``                  input register, packet decode, cell table, error flag
-``srch_capture``                 four samples per snapshot word, snapshot writes, slot power sum
-``srch_snapshot``                three snapshot SRAMs, read-data registers, bank multiplexer
-``srch_seq``                     phases, cell loop, replay addresses, strobes and dump tags
-``srch_codegen``                 scrambling code generator, jump engine, next-cell states
-``srch_delay_line``              word aligner and 36-sample delay line
-``srch_corr_array``, ``srch_corr`` ``NUM_CORR`` correlators and their dump chain
-``srch_energy``                  squares, non-coherent ring, profile filter, two profile SRAMs
-``srch_ecio``                    leading-one log2, Ec/Io
-``srch_rank``                    32-entry sorted list, one insertion a cycle
-``srch_dsp_tx``                  record format and output register
-``srch_sram_512x64``,            wrappers of the SRAM macros, the clock gate cell and the
-``srch_sram_512x32``,            reset synchronizer
-``srch_clock_gate``,
-``srch_reset_sync``
-================================ ===============================================================
+========================================== ===============================================================
+Module                                     Function
+========================================== ===============================================================
+``srch_parser``                            input register, packet decode, cell table, error flag
+``srch_capture``                           four samples per snapshot word, snapshot writes, slot power sum
+``srch_snapshot``                          three snapshot SRAMs, read-data registers, bank multiplexer
+``srch_seq``                               phases, cell loop, replay addresses, strobes and dump tags
+``srch_codegen``                           scrambling code generator, jump engine, next-cell states
+``srch_delay_line``                        word aligner and 36-sample delay line
+``srch_corr_array``, ``srch_corr``         ``NUM_CORR`` correlators and their dump chain
+``srch_energy``                            squares, non-coherent ring, profile filter, two profile SRAMs
+``srch_ecio``                              leading-one log2, Ec/Io
+``srch_rank``                              32-entry sorted list, one insertion a cycle
+``srch_dsp_tx``                            record format and output register
+``srch_sram_512x64``, ``srch_sram_512x32`` wrappers of the SRAM macros
+``srch_clock_gate``, ``srch_reset_sync``   wrappers of the clock gate cell and the reset synchronizer
+========================================== ===============================================================
 
 The sizing parameter ``NUM_CORR`` sets the number of correlators, one per half-chip
 offset of the search window. It may be 24 to 32, and was set after the first synthesis

@@ -8,16 +8,16 @@ for setup and the worse of slow and fast for hold, 5% derates; insertion delay i
 mean of the 6,461 flop clock pins at the slow corner, spread the latest minus the
 earliest flop.
 
-=========================== ============ ======= ====== ========== ========= ============ ============
-Run                         Stage        WNS     Hold   Overflow   DRC       Insertion    Tree buffers
-=========================== ============ ======= ====== ========== ========= ============ ============
-1, clusters within 60 um    clock tree   +0.322  +0.100 \-         \-        1.710 (0.108) 2,432
-1                           extracted    +0.722  +0.089 0          0         1.595 (0.139) \-
-2, clusters within 120 um   clock tree   +0.741  +0.100 \-         \-        1.422 (0.075) 1,556
-2                           sign-off     +0.745  +0.040 0          0         1.396 (0.103) \-
-3, SRAM hold margin         extracted    +0.758  +0.078 0          0         1.329 (0.103) \-
-3                           sign-off     +0.748  +0.068 0          0         1.394 (0.107) \-
-=========================== ============ ======= ====== ========== ========= ============ ============
+========================= ========== ====== ====== ======== === ================== ============
+Run                       Stage      WNS    Hold   Overflow DRC Insertion (spread) Tree buffers
+========================= ========== ====== ====== ======== === ================== ============
+1, clusters within 60 um  clock tree +0.322 +0.100 \-       \-  1.710 (0.108)      2,432
+1                         extracted  +0.722 +0.089 0        0   1.595 (0.139)      \-
+2, clusters within 120 um clock tree +0.741 +0.100 \-       \-  1.422 (0.075)      1,556
+2                         sign-off   +0.745 +0.040 0        0   1.396 (0.103)      \-
+3, SRAM hold margin       extracted  +0.758 +0.078 0        0   1.329 (0.103)      \-
+3                         sign-off   +0.748 +0.068 0        0   1.394 (0.107)      \-
+========================= ========== ====== ====== ======== === ================== ============
 
 Run 1 to 2. The first tree had 2,432 buffers for 6,466 sinks, and over 1,000 of them
 drove three loads or fewer: a cluster diameter of 60 um cut the gated register groups

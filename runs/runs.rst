@@ -19,6 +19,7 @@ route, clusters 120 um      f84b1fa routed       0.00      0.00   0.040  0      
 route, SRAM hold margin     f84b1fa routed       0.00      0.00   0.068  0         0        61%   \-
 sign-off, whole             bc20b26 sign-off     0.00      0.00   0.068  0         0        61%   741,133
 make signoff, clean clone   f96e4df sign-off     0.00      0.00   0.068  0         0        61%   741,133
+make signoff, clean clone   7664271 sign-off     0.00      0.00   0.068  0         0        61%   741,133
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns

@@ -66,11 +66,15 @@ itself, for example with an antenna diode beside each input pin.
 Reset and start-up
 ------------------
 
-``rst_n`` is asynchronous: it clears the block at once and is released through two
-flops inside, so it needs no timing at the chip level beyond a pulse of one clock
-period. After each reset the block discards input words up to and including the next
-TLAST, so the front end starts every stream after a reset with a word that carries
-TLAST. The DSP drops an open packet when it sees a record with the first-record flag.
+``rst_n`` may come from an asynchronous source. The block samples it with a two-flop
+synchronizer, for assertion and release, so it needs no timing at the chip level, but
+it must stay low for at least two clock edges and the clock must run while it is low.
+Both streams close two edges after ``rst_n`` is first sampled low and the rest of the
+block is cleared one edge later, so a transfer on either stream is either completed
+before the reset or not made. After each reset the block discards input words up to
+and including the next TLAST, so the front end sends a null packet (one header word of
+type 0 with TLAST) first after every reset, or at the start of every wake. The DSP
+drops an open packet when it sees a record with the first-record flag.
 
 Test
 ----

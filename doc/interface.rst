@@ -15,7 +15,7 @@ Ports
 Port                      Dir   Width Function
 ========================= ===== ===== ============================================================
 ``clk_core``              in    1     Clock, 122.88 MHz in function, 20 MHz in scan shift
-``rst_n``                 in    1     Reset, asserted low, asynchronous assertion, synchronized release
+``rst_n``                 in    1     Reset, asserted low, sampled by a synchronizer on both edges
 ``s_fe_tdata``            in    16    Front-end stream: a packet word, or a sample {Q[7:0], I[7:0]}
 ``s_fe_tvalid``           in    1     Front-end stream valid
 ``s_fe_tlast``            in    1     Last word of a packet
@@ -60,9 +60,10 @@ header's bits 15:12 give the type, and bits 11:0 are ignored.
 ====== =========== ========================================================================
 Type   Name        Words after the header
 ====== =========== ========================================================================
+0      null        any, all ignored
 1      cell list   one word per cell: slot in bits 15:11, code number in bits 8:0
-2      timing      two words per slot: slot in bits 15:11 and window start in bits 8:0, then
-                   the chip offset in bits 15:0
+2      timing      two words per slot: slot in bits 15:11, restart in bit 10 and window start
+                   in bits 8:0, then the chip offset in bits 15:0
 3      filter      one word per slot: slot in bits 15:11, filter shift k in bits 3:0
 4      slot        exactly 5,120 samples, half-chip spaced, sample 0 first
 others -           none: a framing error
@@ -78,32 +79,47 @@ Cell list
   leaves no slot valid. A slot is marked fresh when an entry names it while it is not
   valid, or names it with a code number other than the one it holds.
 
+Null
+  The parser takes a null packet and sets no flag. Its use is to end the discard after a
+  reset, as described below.
+
 Timing
   The window start ranges from 0 to 514 - ``NUM_CORR`` (490 at 24) and the chip offset
   from 0 to 38,399. An entry with either field out of range is refused: the slot's
   window start and chip offset keep their values, its valid bit is cleared, and the
   wake's error flag is set. A TLAST on the first word of an entry ends the packet, drops
-  that entry and sets the error flag.
+  that entry and sets the error flag. An accepted entry with restart set marks the slot
+  fresh. The profile is indexed by offset from the window start, so the sender must set
+  restart whenever the window moves against the cell's timing, which the block cannot
+  tell from the window start and chip offset alone.
 
 Filter
   k takes any value from 0 to 15.
 
 Slot
   Capture ends at the sample that carries TLAST, or at the 5,120th sample, whichever is
-  first. When the two differ the error flag is set. A header that carries TLAST ends
-  capture with no sample written. After a slot that was cut short by the 5,120th
-  sample, the parser discards words up to and including the next TLAST once the wake's
-  report has ended. A slot that ends inside a snapshot word writes that word with zeros
-  in its missing samples. Words that this slot did not write keep older contents, and a
-  cell whose window reaches them measures those contents.
+  first. When the two differ the error flag is set and the capture is a mismatch. A
+  header that carries TLAST ends capture with no sample written, which is a mismatch
+  too. A wake whose capture is a mismatch still measures and reports every valid cell,
+  but writes no profile entry and leaves every fresh flag as it was (see the profile
+  filter below). After a slot that was cut short by the 5,120th sample, the parser
+  discards words up to and including the next TLAST once the wake's report has ended. A
+  slot that ends inside a snapshot word writes that word with zeros in its missing
+  samples. Words that this slot did not write keep older contents, and a cell whose
+  window reaches them measures those contents.
 
 Framing error
-  A header of another type sets the error flag, and the parser discards words up to and
-  including the next TLAST (a header with TLAST is itself the end).
+  A header of types 5 to 15 sets the error flag, and the parser discards words up to and
+  including the next TLAST (a header with TLAST is itself the end). The parser discards
+  only when the failing word has no TLAST, which is the case for such a header and for a
+  slot cut by its 5,120th sample. Every other framing error ends on a word with TLAST,
+  where the stream stands at a packet boundary, so the next word is decoded as a header.
 
 After a reset the parser discards words up to and including the next TLAST before it
-decodes a header, so the front end starts each stream after a reset with a word that
-carries TLAST.
+decodes a header, because the reset may have cut a packet short. The front end must
+therefore send a null packet of one word (header with TLAST) as the first packet after
+every reset of the block. It may send one at the start of every wake, which costs one
+word and is harmless when no reset came between.
 
 Reset values of the cell table: every slot not valid and fresh, code number 0, window
 start 0, chip offset 0, k = 4.
@@ -167,8 +183,11 @@ Profile filter. Each slot has a stored profile entry P for each offset d, 24 bit
 kept from wake to wake. With P' = 0 for a fresh slot and P' = the stored P otherwise,
 D = E - P' (signed), k' = 1 when 2|D| > P' and k' = k otherwise, and the new entry is
 P = P' + (D >>> k'), an arithmetic shift. Every entry of a cell is written back, and
-the slot stops being fresh once its cell is measured. Offsets from ``NUM_CORR`` to 31
-are never used.
+the slot stops being fresh once its cell is measured. In a wake whose capture is a
+mismatch, the new entries are computed and used for the peak and the record but not
+written, and no slot stops being fresh, so a cut or overlong slot leaves the stored
+profiles and the fresh flags exactly as they were. Offsets from ``NUM_CORR`` to 31 are
+never used.
 
 Peak. The cell's peak is the largest new P over its offsets, ties to the lower offset.
 
@@ -223,11 +242,30 @@ against the limit of 1,200 of the specification's throughput target.
 Reset
 -----
 
-The block has one clock domain, and ``rst_n`` resets all of it. Its assertion clears
-``s_fe_tready``, ``m_dsp_tvalid`` and ``m_dsp_tlast`` at once, without a clock. With r
-the first edge at which ``rst_n`` is sampled high after a reset, the logic leaves reset
-at edge r + 2, ``s_fe_tready`` is high after edge r + 2, and the first transfer can
-happen at edge r + 3. A reset in any phase ends the wake: the cell table returns to its
+The block has one clock domain, and ``rst_n`` resets all of it. ``rst_n`` is sampled at
+every edge by a two-flop synchronizer, so both its assertion and its release act at
+clock edges. The ports are closed one edge before the logic is reset, so that no
+transfer can meet a register that is being cleared.
+
+With a the first edge at which ``rst_n`` is sampled low:
+
+======================================================= ===================
+Event                                                   Edge
+======================================================= ===================
+last transfer on either stream                          a + 2
+``s_fe_tready`` and ``m_dsp_tvalid`` low                after edge a + 2
+every other register at its reset value                 after edge a + 3
+======================================================= ===================
+
+At edge a + 3 the logic takes one more step with both ports closed, and that step is
+lost in the reset. ``m_dsp_tdata`` and ``m_dsp_tlast`` carry no meaning while
+``m_dsp_tvalid`` is low, and are cleared after edge a + 3. A low pulse on
+``rst_n`` that is sampled at one edge only is a full reset. An asynchronous source must
+hold ``rst_n`` low for at least two edges, so that one sample is clean.
+
+With r the first edge at which ``rst_n`` is sampled high after a reset, the logic leaves
+reset at edge r + 4: ``s_fe_tready`` is high after edge r + 4, and the first transfer can
+happen at edge r + 5. A reset in any phase ends the wake: the cell table returns to its
 reset values, the profile contents are no longer used (every slot is fresh), unsent
 records are dropped, the error flag clears, and the parser discards up to the next
 TLAST. Snapshot and profile SRAM contents are not cleared.
@@ -255,8 +293,10 @@ Scan
 ----
 
 ``scan_mode`` high bypasses the reset synchronizer, so that ``rst_n`` resets the block
-directly, and holds every SRAM enable low. With ``scan_mode`` high the logic leaves reset
-at edge r, the first edge at which ``rst_n`` is sampled high, and ``s_fe_tready`` is high
-after edge r. ``scan_en`` high shifts the 16 chains, from
+directly and at once, and holds every SRAM enable low. With ``scan_mode`` high the logic
+leaves reset at edge r, the first edge at which ``rst_n`` is sampled high, and
+``s_fe_tready`` is high after edge r. ``scan_mode`` changes only while ``rst_n`` is low,
+and ``rst_n`` stays low for at least four edges after ``scan_mode`` falls, because the
+synchronizer's flops hold shifted data until then. ``scan_en`` high shifts the 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, and opens every clock gate. In the RTL the scan
 outputs are tied low; the chains are stitched in the layout.

@@ -158,10 +158,18 @@ other four offset bits. This holds because the entries of a dump arrive on conse
 cycles: at every edge the entry two places behind is written while the current entry,
 whose offset bit 1 differs, is read from the other SRAM.
 
-A slot that becomes valid, whose code number changes, and every slot after reset, is
-fresh. Every profile read of a fresh slot's ninth symbol returns 0 in place of the SRAM
-data, and the flag clears with the slot's last profile write. On a first wake the
-forced k of 1 then gives P = E / 2.
+A slot that becomes valid, whose code number changes, whose timing entry carries the
+restart bit, and every slot after reset, is fresh. Every profile read of a fresh slot's
+ninth symbol returns 0 in place of the SRAM data, and the flag clears with the slot's
+last profile write. On a first wake the forced k of 1 then gives P = E / 2. The restart
+bit exists because the profile is indexed by offset from the window start: when the
+window moves against the cell's timing, the stored entries belong to other delays, and
+only the sender knows that the window has moved.
+
+A capture that ends in a mismatch (a cut, overlong or empty slot) leaves snapshot words
+that belong to an older slot. Its wake is still measured and reported with the error
+flag, but the SRAM writes are held off (``e1_store_q``) and no fresh flag is cleared,
+so the stored profiles and fresh flags stay as they were.
 
 Ec/Io, ranking and report
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,8 +219,15 @@ corner and a spread of about 0.1 ns over the flops. Clusters of 60 um gave 2,432
 and 1.71 ns, because they cut the gated register groups into small pieces. An SRAM clock
 pin that leads the flops' mean by more than 0.45 ns gets delay buffers in front of it.
 
-``rst_n`` is asserted asynchronously and released through ``srch_reset_sync`` (two flops).
-In ``scan_mode`` ``rst_n`` drives the reset directly. Full scan uses 16 chains of equal
+``rst_n`` is sampled by the two-flop synchronizer in ``srch_reset_sync`` for its
+assertion and its release. The synchronizer's output closes the ports first, by the D
+inputs of ``s_fe_tready`` and ``m_dsp_tvalid``, and two further flops assert the
+asynchronous clear of every other register one edge later. An asynchronous clear that
+reached the port registers directly could arrive before a clock edge at some of them
+and after it at others, so that the DSP would take a half-cleared record, or the front
+end a word while the parser was already cleared. Clock-to-output timing of the port
+registers is checked by STA, while the arrival of an asynchronous clear at an output is
+not. In ``scan_mode`` ``rst_n`` drives the clear directly. Full scan uses 16 chains of equal
 length within one flop (403 and 404 flops), stitched by placement, and no chain ends on a
 synchronizer's first stage. ``scan_en`` has its own tree of buffers, each driving at most
 eight loads. The block holds no key or secret, so scan access is not restricted.

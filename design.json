@@ -52,7 +52,9 @@
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=resync",
+      "+test=profile"
     ]
   },
   "spec": "doc/specification.rst",

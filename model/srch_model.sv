@@ -153,11 +153,16 @@ package srch_model;
     bit timing_second;
     int timing_slot;
     int timing_window;
+    bit timing_restart;
     int samples;
     longint slot_power;
     bit error;
+    bit mismatch;
     bit discard_after_report;
-    int reset_count;
+
+    // rst_n as sampled at the latest edges, newest first
+    bit reset_samples[5];
+    int reset_steps;
 
     // ports after the latest edge
     bit fe_ready;
@@ -179,6 +184,7 @@ package srch_model;
     bit unknown_read;
     cell_result_t results[$];
     longint energy[SLOTS][SLOTS];
+    longint new_profile[SLOTS][SLOTS];
 
     function new(int num_corr = 32);
       this.num_corr = num_corr;
@@ -188,6 +194,9 @@ package srch_model;
       wakes_done = 0;
       captures_done = 0;
       unknown_read = 1'b0;
+      reset_steps = 0;
+      foreach (reset_samples[n])
+        reset_samples[n] = 1'b1;
       for (int s = 0; s < SLOTS; s++)
         for (int d = 0; d < SLOTS; d++)
           profile[s][d] = 0;
@@ -196,17 +205,16 @@ package srch_model;
         sample_q[m] = 0;
         sample_known[m] = 1'b0;
       end
-      async_reset();
+      reset_state();
     endfunction
 
     function int window_limit();
       return 514 - num_corr;
     endfunction
 
-    // reset assertion, without a clock
-    function void async_reset();
+    // also called at once by the testbench for a reset in scan mode
+    function void reset_state();
       state = PARSE_RESET;
-      reset_count = 0;
       fe_ready = 1'b0;
       dsp_valid = 1'b0;
       dsp_last = 1'b0;
@@ -241,22 +249,37 @@ package srch_model;
       bit dsp_transfer;
 
       edge_count++;
+      for (int n = 4; n > 0; n--)
+        reset_samples[n] = reset_samples[n - 1];
+      reset_samples[0] = rst_n;
 
-      if (!rst_n) begin
-        if (state != PARSE_RESET)
-          async_reset();
-        reset_count = 0;
-        return;
-      end
-
-      // scan_mode bypasses the two synchronizer flops
-      if (state == PARSE_RESET) begin
-        reset_count++;
-        if (reset_count == (scan_mode ? 1 : 3)) begin
-          state = PARSE_DISCARD;
-          fe_ready = 1'b1;
+      // Every sample is taken as low after a low rst_n in scan mode. This holds when scan_mode
+      // falls, because rst_n must have been sampled low at four edges with scan_en low by then.
+      if (scan_mode) begin
+        if (!rst_n) begin
+          reset_state();
+          reset_steps++;
+          foreach (reset_samples[n])
+            reset_samples[n] = 1'b0;
+          return;
         end
-        return;
+        if (state == PARSE_RESET) begin
+          leave_reset();
+          return;
+        end
+      end else begin
+        // the logic resets at the third edge after the first low sample, and that step is lost
+        if (!reset_samples[3]) begin
+          reset_state();
+          reset_steps++;
+          return;
+        end
+        if (state == PARSE_RESET) begin
+          if (reset_samples[4])
+            leave_reset();
+          close_ports();
+          return;
+        end
       end
 
       fe_transfer = fe_valid && fe_ready;
@@ -289,6 +312,21 @@ package srch_model;
 
       if (fe_transfer)
         parse(fe_data, fe_last);
+
+      close_ports();
+    endfunction
+
+    function void leave_reset();
+      state = PARSE_DISCARD;
+      fe_ready = 1'b1;
+    endfunction
+
+    // ports close at the second edge after the first low sample
+    function void close_ports();
+      if (!scan_mode && !reset_samples[2]) begin
+        fe_ready = 1'b0;
+        dsp_valid = 1'b0;
+      end
     endfunction
 
     function void load_record();
@@ -313,6 +351,10 @@ package srch_model;
 
         PARSE_HEADER: begin
           case (word[15:12])
+            4'h0: begin
+              if (!last)
+                state = PARSE_DISCARD;
+            end
             4'h1: begin
               for (int s = 0; s < SLOTS; s++)
                 named[s] = 1'b0;
@@ -366,6 +408,7 @@ package srch_model;
             end else begin
               timing_slot = slot;
               timing_window = int'(word[8:0]);
+              timing_restart = word[10];
               timing_second = 1'b1;
             end
           end else begin
@@ -375,6 +418,8 @@ package srch_model;
             end else begin
               window_start[timing_slot] = timing_window;
               chip_offset[timing_slot] = int'(word);
+              if (timing_restart)
+                fresh[timing_slot] = 1'b1;
             end
             timing_second = 1'b0;
             if (last)
@@ -406,7 +451,8 @@ package srch_model;
       endcase
     endfunction
 
-    function void end_capture(bit mismatch);
+    function void end_capture(bit cut);
+      mismatch = cut;
       if (mismatch)
         error = 1'b1;
       capture_edge = edge_count;
@@ -475,13 +521,19 @@ package srch_model;
       for (int d = 0; d < num_corr; d++) begin
         longint previous;
         previous = fresh[s] ? 0 : profile[s][d];
-        profile[s][d] = filter_update(energy[s][d], previous, k[s]);
-        if (profile[s][d] > peak) begin
-          peak = profile[s][d];
+        new_profile[s][d] = filter_update(energy[s][d], previous, k[s]);
+        if (new_profile[s][d] > peak) begin
+          peak = new_profile[s][d];
           peak_offset = d;
         end
       end
-      fresh[s] = 1'b0;
+
+      // a mismatched capture leaves the stored profile and the fresh flag as they were
+      if (!mismatch) begin
+        for (int d = 0; d < num_corr; d++)
+          profile[s][d] = new_profile[s][d];
+        fresh[s] = 1'b0;
+      end
 
       result.ecio = ecio_value(peak, slot_power);
       result.code_number = code_number[s];

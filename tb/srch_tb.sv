@@ -85,6 +85,7 @@ module srch_tb;
     int window;
     int offset;
     int k;
+    bit restart;
   } cell_t;
 
   typedef struct {
@@ -116,9 +117,22 @@ module srch_tb;
 
   // reset control
   int       reset_hold = 0;
+  bit       reset_late = 1'b0;
+  int       scan_change = -1;
+  bit       reset_active = 1'b0;
+  bit       restart_due = 1'b0;
+  bit       restart_waiting = 1'b0;
+  bit       send_behind_null = 1'b0;
+  fe_word_t restart_words[$];
   int       resets = 0;
+  int       restarts = 0;
+  int       reset_transfers = 0;
+  int       transfers_in_reset = 0;
+  longint   reset_edge = -1;
   longint   reset_release_edge = -1;
+  longint   restart_edge = -1;
   bit       checking = 1'b0;
+  realtime  rise_time = -1.0;
 
   // observations
   longint   fe_transfer_edge = -1;
@@ -170,6 +184,11 @@ module srch_tb;
         fe_transfer_edge = model.edge_count;
         progress_edge = model.edge_count;
         fe_transfers++;
+        if (restart_waiting) begin
+          restart_waiting = 1'b0;
+          restart_edge = model.edge_count;
+          restarts++;
+        end
       end
       if (dsp_valid_seen && dsp_ready_seen) begin
         progress_edge = model.edge_count;
@@ -177,29 +196,46 @@ module srch_tb;
         wake_records++;
       end
 
-      // reset, then a word with TLAST offered from the release on
-      if (reset_hold > 0 && rst_n) begin
-        rst_n = 1'b0;
+      // reset: the next edge samples rst_n low, whether it falls now or late in the cycle
+      if (reset_hold > 0 && !reset_active) begin
+        reset_active = 1'b1;
         resets++;
-        model.async_reset();
-        fe_queue.delete();
-        fe_queue.push_back('{16'h4000, 1'b1});
-        fe_presented = 1'b0;
-        s_fe_tvalid = 1'b0;
-        s_fe_tlast = 1'b0;
-        #1;
-        if (checking && (s_fe_tready !== 1'b0 || m_dsp_tvalid !== 1'b0 || m_dsp_tlast !== 1'b0))
-          fail("reset assertion did not clear s_fe_tready, m_dsp_tvalid and m_dsp_tlast at once");
-        checking = 1'b1;
+        reset_edge = model.edge_count + 1;
+        reset_transfers = fe_transfers;
+        restart_due = 1'b1;
+        if (reset_late) begin
+          reset_late = 1'b0;
+          fork
+            #(period_ns / 2.0 - 0.3) rst_n = 1'b0;
+          join_none
+        end else begin
+          rst_n = 1'b0;
+        end
+        if (scan_mode)
+          model.reset_state();
+      end else if (reset_active && scan_change >= 0
+                   && model.edge_count == reset_edge + (scan_change ? 0 : 3)) begin
+        // scan_mode rises one edge into the reset and falls after four low samples
+        scan_mode = scan_change[0];
+        model.scan_mode = scan_change[0];
+        if (scan_mode)
+          model.reset_state();
+        scan_change = -1;
       end
-      if (!rst_n) begin
-        reset_hold--;
-        if (reset_hold <= 0) begin
+      if (reset_active) begin
+        if (reset_hold == 0) begin
           rst_n = 1'b1;
+          reset_active = 1'b0;
           reset_release_edge = model.edge_count + 1;
           wake_records = 0;
+        end else begin
+          reset_hold--;
         end
       end
+
+      // the front end streams on until the ports have closed, then starts again with a null packet
+      if (restart_due && (scan_mode ? scan_change < 0 : model.edge_count >= reset_edge + 2))
+        restart_front_end();
 
       drive_front_end();
       drive_dsp_ready();
@@ -208,7 +244,9 @@ module srch_tb;
       fe_ready_seen = model.fe_ready;
       dsp_valid_seen = model.dsp_valid;
       dsp_ready_seen = m_dsp_tready;
-      model.step(rst_n, s_fe_tvalid, s_fe_tdata, s_fe_tlast, m_dsp_tready);
+      model.step(!reset_active, s_fe_tvalid, s_fe_tdata, s_fe_tlast, m_dsp_tready);
+      if (model.reset_steps > 0)
+        checking = 1'b1;
       if (model.unknown_read)
         fail("stimulus error: a cell window reaches snapshot words that no slot has written");
 
@@ -218,6 +256,27 @@ module srch_tb;
         fail("watchdog: no transfer on either stream");
     end
   end
+
+  // outputs follow the clock alone outside scan mode, so a change at any other time is a reset path
+  always @(posedge clk_core)
+    rise_time = $realtime;
+
+  always @(s_fe_tready, m_dsp_tvalid, m_dsp_tlast, m_dsp_tdata)
+    if (checking && !scan_mode && $realtime != rise_time)
+      fail($sformatf("s_fe_tready or an m_dsp output changed at %0.3f ns, away from a rising edge",
+                     $realtime));
+
+  task automatic restart_front_end();
+    transfers_in_reset = fe_transfers - reset_transfers;
+    fe_queue.delete();
+    fe_queue.push_back('{16'h0000, 1'b1});
+    foreach (restart_words[n])
+      fe_queue.push_back(restart_words[n]);
+    restart_words.delete();
+    fe_presented = 1'b0;
+    restart_waiting = 1'b1;
+    restart_due = 1'b0;
+  endtask
 
   task automatic check_outputs();
     if (s_fe_tready !== model.fe_ready)
@@ -250,10 +309,6 @@ module srch_tb;
   endtask
 
   task automatic drive_front_end();
-    if (!rst_n) begin
-      s_fe_tvalid = 1'b0;
-      return;
-    end
     if (!fe_presented && fe_queue.size() > 0 && !(fe_gap_percent > 0 && rng.chance(fe_gap_percent))) begin
       fe_current = fe_queue.pop_front();
       fe_presented = 1'b1;
@@ -285,34 +340,32 @@ module srch_tb;
     repeat (count) @(negedge clk_core);
   endtask
 
-  // the word with TLAST after a reset must transfer at edge r + 3, or r + 1 in scan mode
-  task automatic reset_block(int hold, bit leave_scan = 1'b0);
+  // the null packet after a reset must transfer at edge r + 5, or r + 1 in scan mode
+  task automatic reset_block(int hold, bit late = 1'b0, int scan = -1);
     int count;
-    int transfers;
     int latency;
-    count = resets;
+    if (scan >= 0 && hold <= (scan ? 1 : 4))
+      fail($sformatf("stimulus error: rst_n low for %0d edges does not cover a change of scan_mode",
+                     hold));
+    count = restarts;
+    reset_late = late;
+    scan_change = scan;
     reset_hold = hold;
-    while (resets == count)
+    while (restarts == count)
       @(negedge clk_core);
 
-    // scan_mode changes only while rst_n is low
-    if (leave_scan) begin
-      scan_mode = 1'b0;
-      model.scan_mode = 1'b0;
-    end
-    latency = scan_mode ? 1 : 3;
-
-    transfers = fe_transfers;
-    while (fe_transfers == transfers)
-      @(negedge clk_core);
-    if (fe_transfer_edge != reset_release_edge + latency)
-      fail($sformatf("first word after reset transferred at edge %0d, expected r + %0d = %0d",
-                     fe_transfer_edge, latency, reset_release_edge + latency));
+    latency = scan_mode ? 1 : 5;
+    if (restart_edge != reset_release_edge + latency)
+      fail($sformatf("null packet after reset transferred at edge %0d, expected r + %0d = %0d",
+                     restart_edge, latency, reset_release_edge + latency));
   endtask
 
   // packets
   task automatic send(logic [15:0] data, bit last);
-    fe_queue.push_back('{data, last});
+    if (send_behind_null)
+      restart_words.push_back('{data, last});
+    else
+      fe_queue.push_back('{data, last});
   endtask
 
   task automatic send_cell_list(cell_t cells[$]);
@@ -324,7 +377,7 @@ module srch_tb;
   task automatic send_timing(cell_t cells[$]);
     send(16'h2000, cells.size() == 0);
     foreach (cells[n]) begin
-      send({5'(cells[n].slot), 2'b00, 9'(cells[n].window)}, 1'b0);
+      send({5'(cells[n].slot), cells[n].restart, 1'b0, 9'(cells[n].window)}, 1'b0);
       send(16'(cells[n].offset), n == cells.size() - 1);
     end
   endtask
@@ -445,6 +498,17 @@ module srch_tb;
                      peak_offset));
   endtask
 
+  // stimulus check that the model measures exactly these cells in the current wake
+  task automatic expect_cells(cell_t cells[$], string what);
+    wait_first_record();
+    if (model.wake_cells != cells.size())
+      fail($sformatf("%s: model measures %0d cells, expected %0d", what, model.wake_cells,
+                     cells.size()));
+    foreach (cells[n])
+      if (!model.valid[cells[n].slot])
+        fail($sformatf("%s: slot %0d is not valid in the model", what, cells[n].slot));
+  endtask
+
   function automatic cell_t make_cell(int slot, int code_number, int window, int offset, int k);
     cell_t entry;
     entry.slot = slot;
@@ -452,6 +516,7 @@ module srch_tb;
     entry.window = window;
     entry.offset = offset;
     entry.k = k;
+    entry.restart = 1'b0;
     return entry;
   endfunction
 
@@ -495,6 +560,7 @@ module srch_tb;
 
   task automatic test_framing();
     cell_t cells[$];
+    cell_t others[$];
     cells.push_back(make_cell(2, 40, 0, 100, 4));
     cells.push_back(make_cell(5, 41, 200, 30000, 3));
     cells.push_back(make_cell(9, 42, 514 - NUM_CORR, 38399, 4));
@@ -502,7 +568,70 @@ module srch_tb;
     // clean wake
     wake(cells, 6.0, 10.0, 8.0);
 
+    // slot cut by TLAST at sample 5,000, and right behind it a list of other cells
+    others.push_back(make_cell(20, 300, 150, 12000, 0));
+    others.push_back(make_cell(21, 301, 260, 25000, 0));
+    place(cells[1], 9, 9.0, 0.5);
+    synthesize(8.0);
+    send_slot(5000, 4999);
+    configure(others);
+    place(others[0], 11, 9.0, 0.4);
+    place(others[1], 2, 6.0, 1.1);
+    synthesize(8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b1, "slot cut at 5,000");
+    finish_wake();
+    expect_top(others[0], 11, "list after a cut slot");
+    expect_error(1'b0, "list after a cut slot");
+    expect_cells(others, "list after a cut slot");
+    finish_wake();
+
+    // With k = 0 two more wakes of the same slot bring every profile entry to a fixed point.
+    // The short slot then repeats samples already stored, so its wake computes the stored entries
+    // again and the case below does not depend on whether a mismatch writes them.
+    repeat (2) begin
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      finish_wake();
+    end
+
+    // short slot directly followed by a full slot
+    send_slot(3000, 2999);
+    place(others[0], 11, 9.0, 2.0);
+    place(others[1], 2, 6.0, 0.3);
+    synthesize(8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b1, "short slot before a full one");
+    foreach (others[n])
+      for (int d = 0; d < NUM_CORR; d++)
+        if (model.new_profile[others[n].slot][d] != model.profile[others[n].slot][d])
+          fail($sformatf("stimulus check: slot %0d is not at a fixed point at offset %0d",
+                         others[n].slot, d));
+    finish_wake();
+    expect_top(others[0], 11, "full slot after a short one");
+    expect_error(1'b0, "full slot after a short one");
+    expect_cells(others, "full slot after a short one");
+    finish_wake();
+
+    // null packets between configuration packets, one with words that look like headers
+    send_cell_list(others);
+    send(16'h0000, 1'b1);
+    send_timing(others);
+    send(16'h0abc, 1'b0);
+    send(16'h1000, 1'b0);
+    send(16'h4000, 1'b0);
+    send(16'hf00f, 1'b0);
+    send(16'h2000, 1'b1);
+    send_filter(others);
+    place(others[0], 11, 9.0, 1.0);
+    place(others[1], 2, 6.0, 2.5);
+    synthesize(8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_error(1'b0, "null packets");
+    expect_cells(others, "null packets");
+    finish_wake();
+
     // short slot, ending on a whole snapshot word
+    configure(cells);
     place(cells[0], 3, 9.0, 0.3);
     synthesize(8.0);
     send_slot(3000, 2999);
@@ -526,13 +655,14 @@ module srch_tb;
     expect_error(1'b0, "after long slot");
     finish_wake();
 
-    // unknown packet types
+    // unknown packet types, with a null packet between them
     send(16'h7abc, 1'b0);
     send(16'h1000, 1'b0);
     send(16'h4000, 1'b1);
     send(16'h0000, 1'b1);
     send(16'hf000, 1'b0);
     send(16'h2000, 1'b1);
+    send(16'h5000, 1'b1);
     place(cells[0], 0, 9.0, 0.0);
     synthesize(8.0);
     send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
@@ -563,8 +693,35 @@ module srch_tb;
 
   task automatic test_reset();
     cell_t cells[$];
+    int    wakes;
     for (int n = 0; n < 5; n++)
       cells.push_back(random_cell(3 * n + 1));
+    wake(cells, 4.0, 10.0, 8.0);
+
+    // rst_n falls 0.3 ns before the edge that takes the last record, with the next packets waiting
+    configure(cells);
+    slot_for(cells, 4.0, 10.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    configure(cells);
+    do
+      @(posedge clk_core);
+    while (!(model.dsp_valid && model.dsp_last));
+    wakes = model.wakes_done;
+    reset_block(4, 1'b1);
+    if (model.wakes_done != wakes + 1 || transfers_in_reset != 1)
+      fail($sformatf("stimulus check: %0d last records and %0d words transferred at a to a + 2",
+                     model.wakes_done - wakes, transfers_in_reset));
+
+    // and while the front end streams samples
+    slot_for(cells, 4.0, 10.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    do
+      @(posedge clk_core);
+    while (!(model.state == PARSE_CAPTURE && model.samples >= 1000));
+    reset_block(3, 1'b1);
+    if (transfers_in_reset != 3)
+      fail($sformatf("stimulus check: %0d samples transferred at edges a to a + 2, expected 3",
+                     transfers_in_reset));
     wake(cells, 4.0, 10.0, 8.0);
 
     // mid-capture
@@ -609,13 +766,14 @@ module srch_tb;
     dsp_mode = 0;
     wake(cells, 4.0, 10.0, 8.0);
 
-    // scan mode bypasses the synchronizer, and no wake runs in it because the SRAMs are off
-    scan_mode = 1'b1;
-    model.scan_mode = 1'b1;
-    wait_edges(3);
+    // Scan mode bypasses the synchronizer, and no wake runs in it because the SRAMs are off.
+    // scan_mode rises one edge into a reset. It falls only after rst_n has been sampled low at four
+    // edges, because the synchronizer's flops are on the scan chains and must be flushed first.
+    reset_block(6, 1'b0, 1);
+    wait_edges(20);
     reset_block(4);
     wait_edges(20);
-    reset_block(4, 1'b1);
+    reset_block(6, 1'b0, 0);
     wake(cells, 4.0, 10.0, 8.0);
   endtask
 
@@ -688,6 +846,7 @@ module srch_tb;
   task automatic test_window();
     cell_t cells[$];
     cell_t refused[$];
+    cell_t moved[$];
 
     cells.push_back(make_cell(0, 0, 0, 0, 4));
     cells.push_back(make_cell(1, 511, 514 - NUM_CORR, 38399, 4));
@@ -725,6 +884,38 @@ module srch_tb;
     synthesize(6.0);
     send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
     expect_error(1'b0, "after refusal");
+    finish_wake();
+
+    // two paths held at offset 20 until the profiles have settled
+    moved.push_back(make_cell(6, 140, 100, 9000, 2));
+    moved.push_back(make_cell(7, 141, 300, 21000, 2));
+    configure(moved);
+    repeat (4) begin
+      place(moved[0], 20, 8.0, 0.2);
+      place(moved[1], 20, 8.0, 1.3);
+      synthesize(6.0);
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      finish_wake();
+    end
+
+    // Both windows move by +10 samples on the same paths and chip offsets, and both paths weaken,
+    // only slot 6 with restart. Slot 7 shows why the sender must set restart: the old peak stays.
+    foreach (moved[n])
+      moved[n].window += 10;
+    moved[0].restart = 1'b1;
+    send_timing(moved);
+    place(moved[0], 10, 5.0, 0.2);
+    place(moved[1], 10, 5.0, 1.3);
+    synthesize(6.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    foreach (model.results[n]) begin
+      int offset;
+      offset = model.results[n].slot == moved[0].slot ? 10 : 20;
+      if (model.results[n].offset != offset)
+        fail($sformatf("window move: model reports slot %0d at offset %0d, expected %0d",
+                       model.results[n].slot, model.results[n].offset, offset));
+    end
     finish_wake();
   endtask
 
@@ -801,6 +992,141 @@ module srch_tb;
     end
   endtask
 
+  // the first cells of the resync run, listed right behind the null packet of the first reset
+  function automatic void opening_cells(output cell_t cells[$]);
+    cells.delete();
+    cells.push_back(make_cell(4, 100, 30, 1000, 4));
+    cells.push_back(make_cell(13, 220, 400, 17000, 2));
+    cells.push_back(make_cell(26, 340, 250, 36000, 6));
+  endfunction
+
+  task automatic test_resync();
+    cell_t cells[$];
+    opening_cells(cells);
+
+    // the first wake measures the cells of the list that followed the null packet at once
+    slot_for(cells, 5.0, 9.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    expect_cells(cells, "first wake after reset");
+    expect_error(1'b0, "first wake after reset");
+    finish_wake();
+
+    // the same after a one-edge reset in mid-capture, with the slot queued behind the list
+    slot_for(cells, 5.0, 9.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    while (!(model.state == PARSE_CAPTURE && model.samples >= 1500))
+      @(negedge clk_core);
+    cells.pop_front();
+    cells[0].code_number = 221;
+    send_behind_null = 1'b1;
+    configure(cells);
+    slot_for(cells, 5.0, 9.0, 8.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    send_behind_null = 1'b0;
+    reset_block(1);
+    expect_cells(cells, "first wake after a one-edge reset");
+    expect_error(1'b0, "first wake after a one-edge reset");
+    finish_wake();
+  endtask
+
+  // record of one cell from this wake's energies and the given previous profile
+  function automatic logic [31:0] record_from(cell_t entry, longint previous[SLOTS]);
+    longint peak;
+    int     peak_offset;
+    peak = -1;
+    peak_offset = 0;
+    for (int d = 0; d < NUM_CORR; d++) begin
+      longint entry_value;
+      entry_value = filter_update(model.energy[entry.slot][d], previous[d], entry.k);
+      if (entry_value > peak) begin
+        peak = entry_value;
+        peak_offset = d;
+      end
+    end
+    return record_word(1'b0, model.error, 1'b1, entry.slot, peak_offset,
+                       ecio_value(peak, model.slot_power), entry.code_number);
+  endfunction
+
+  task automatic test_profile();
+    cell_t       cells[$];
+    cell_t       steady;
+    cell_t       listed;
+    byte         steady_i[SLOT_SAMPLES];
+    byte         steady_q[SLOT_SAMPLES];
+    longint      stored[SLOTS];
+    longint      computed[SLOTS];
+    longint      cleared[SLOTS];
+    logic [31:0] expected;
+
+    // one slot carries both paths in every wake, slot 11 unlisted at first
+    steady = make_cell(3, 77, 0, 15000, 3);
+    listed = make_cell(11, 400, 60, 33000, 2);
+    place(steady, 7, 5.0, 0.9);
+    place(listed, 15, 6.0, 2.0);
+    synthesize(4.0);
+    steady_i = slot_i;
+    steady_q = slot_q;
+
+    // k = 3 with a steady path, until the filter runs on k
+    cells.push_back(steady);
+    configure(cells);
+    repeat (4) begin
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      finish_wake();
+    end
+
+    // A slot cut by TLAST after 100 samples is reported with the error flag and leaves the stored
+    // profile alone. Its strong samples lie inside the window, so a written profile would show.
+    stored = model.profile[steady.slot];
+    place(steady, 7, 60.0, 2.5);
+    synthesize(0.0);
+    send_slot(100, 99);
+    slot_i = steady_i;
+    slot_q = steady_q;
+    expect_error(1'b1, "slot cut after 100 samples");
+    computed = model.new_profile[steady.slot];
+    finish_wake();
+    for (int d = 0; d < NUM_CORR; d++)
+      if (model.profile[steady.slot][d] != stored[d])
+        fail($sformatf("slot cut after 100 samples: model profile of slot %0d changed at offset %0d",
+                       steady.slot, d));
+
+    // the next good slot gives the record of the profile as it stood before the cut slot
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    expected = record_from(steady, stored);
+    if (model.dsp_data !== expected)
+      fail($sformatf("good slot after a cut one: model record %s, from the stored profile %s",
+                     record_text(model.dsp_data), record_text(expected)));
+    if (record_from(steady, computed) == expected)
+      fail("stimulus check: a profile written by the cut slot would give the same record");
+    finish_wake();
+
+    // slot 11 is listed, and its first capture is a slot header with TLAST
+    cells.push_back(listed);
+    configure(cells);
+    send_slot(0, -1);
+    expect_error(1'b1, "slot header with TLAST");
+    computed = model.new_profile[listed.slot];
+    finish_wake();
+    if (!model.fresh[listed.slot])
+      fail($sformatf("slot header with TLAST: slot %0d is no longer fresh in the model",
+                     listed.slot));
+
+    // so the next good wake still filters slot 11 from zero
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    wait_first_record();
+    for (int d = 0; d < SLOTS; d++)
+      cleared[d] = 0;
+    for (int d = 0; d < NUM_CORR; d++)
+      if (model.new_profile[listed.slot][d] != filter_update(model.energy[listed.slot][d], 0, listed.k))
+        fail($sformatf("good slot after a slot header: slot %0d is not filtered as fresh at offset %0d",
+                       listed.slot, d));
+    if (record_from(listed, computed) == record_from(listed, cleared))
+      fail("stimulus check: a profile written by the slot header would give the same record");
+    finish_wake();
+  endtask
+
   task automatic test_random();
     int wakes;
     bit interrupt;
@@ -854,6 +1180,13 @@ module srch_tb;
 
     // first reset, asserted once the clock runs
     wait_edges(2);
+    if (test_name == "resync") begin
+      cell_t cells[$];
+      opening_cells(cells);
+      send_behind_null = 1'b1;
+      configure(cells);
+      send_behind_null = 1'b0;
+    end
     reset_block(5);
 
     case (test_name)
@@ -865,6 +1198,8 @@ module srch_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "sweep": test_sweep();
+      "resync": test_resync();
+      "profile": test_profile();
       default: fail({"unknown test ", test_name});
     endcase
 

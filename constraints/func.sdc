@@ -38,7 +38,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # reset
 set_input_delay {*}$outside -max 3.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-# rst_n is asserted asynchronously and released through u_reset_sync, so its arrival is bounded to one period
-# instead of a setup check against the clock tree, and it has no hold requirement
+# rst_n is asynchronous and only the first flop of u_reset_sync samples it, for assertion and release alike, so
+# its arrival is bounded to one period instead of a setup check against the clock tree, and it has no hold
+# requirement
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

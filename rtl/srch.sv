@@ -25,6 +25,7 @@ module srch
   output logic [15:0] scan_out
 );
 
+  logic                    port_enable;
   logic                    rst_sync_n;
 
   logic                    sample_valid;
@@ -73,6 +74,7 @@ module srch
   logic [4:0]              head_offset;
   dump_tag_t               head_tag;
 
+  logic                    capture_mismatch;
   logic                    fresh_clear;
   logic [4:0]              fresh_clear_slot;
   logic                    peak_valid;
@@ -99,10 +101,11 @@ module srch
   logic                    wake_done;
 
   srch_reset_sync u_reset_sync (
-    .clk       (clk_core),
-    .rst_n     (rst_n),
-    .scan_mode (scan_mode),
-    .rst_sync_n(rst_sync_n)
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .port_enable(port_enable),
+    .rst_sync_n (rst_sync_n)
   );
 
   // front end and snapshot
@@ -112,6 +115,7 @@ module srch
     .clk             (clk_core),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
+    .port_enable     (port_enable),
     .s_fe_tdata      (s_fe_tdata),
     .s_fe_tvalid     (s_fe_tvalid),
     .s_fe_tlast      (s_fe_tlast),
@@ -121,6 +125,7 @@ module srch
     .capture_start   (capture_start),
     .capture_end     (capture_end),
     .capture_done    (capture_done),
+    .capture_mismatch(capture_mismatch),
     .table_valid     (table_valid),
     .table_slot      (table_slot),
     .table_code      (table_code),
@@ -250,6 +255,7 @@ module srch
     .head_q          (head_q),
     .head_offset     (head_offset),
     .head_tag        (head_tag),
+    .hold_profile    (capture_mismatch),
     .fresh_clear     (fresh_clear),
     .fresh_clear_slot(fresh_clear_slot),
     .peak_valid      (peak_valid),
@@ -299,6 +305,7 @@ module srch
     .clk         (clk_core),
     .rst_n       (rst_sync_n),
     .scan_en     (scan_en),
+    .port_enable (port_enable),
     .rank_valid  (rank_valid),
     .rank_last   (rank_last),
     .rank_ecio   (rank_ecio),

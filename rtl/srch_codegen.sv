@@ -269,7 +269,7 @@ module srch_codegen (
 
   // A load during a jump would start the cell from half-computed states. A load
   // at the edge of the next request is fine, since it takes the old states.
-  assert property (@(posedge clk) !(code_load && busy_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(code_load && busy_q))
   else $error("code loaded before its jump finished");
 
 endmodule

@@ -129,7 +129,7 @@ module srch_corr_array #(
   assign head_tag = tag_q;
 
   // a dump before the chain has drained would overwrite entries not yet read
-  assert property (@(posedge clk) !(dump && shift))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(dump && shift))
   else $error("dump while the chain drains");
 
 endmodule

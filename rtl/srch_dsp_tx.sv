@@ -2,6 +2,7 @@ module srch_dsp_tx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        port_enable,
 
   input  logic        rank_valid,
   input  logic        rank_last,
@@ -69,7 +70,9 @@ module srch_dsp_tx (
       first_q <= 1'b1;
       wake_done_q <= 1'b0;
     end else begin
-      if (load) begin
+      if (!port_enable) begin
+        tvalid_q <= 1'b0;
+      end else if (load) begin
         tvalid_q <= 1'b1;
       end else if (m_dsp_tready) begin
         tvalid_q <= 1'b0;

@@ -13,6 +13,7 @@ module srch_energy
   input  logic [17:0]      head_q,
   input  logic [4:0]       head_offset,
   input  dump_tag_t        head_tag,
+  input  logic             hold_profile,
 
   output logic             fresh_clear,
   output logic [4:0]       fresh_clear_slot,
@@ -46,6 +47,7 @@ module srch_energy
   logic [23:0] ring_q [NUM_CORR];
 
   logic        e1_write_q;
+  logic        e1_store_q;
   logic [4:0]  e1_offset_q;
   logic [4:0]  e1_slot_q;
   logic [3:0]  e1_k_q;
@@ -144,8 +146,10 @@ module srch_energy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e1_write_q <= 1'b0;
+      e1_store_q <= 1'b0;
     end else begin
       e1_write_q <= e1_load;
+      e1_store_q <= e1_load & ~hold_profile;
     end
   end
 
@@ -180,8 +184,8 @@ module srch_energy
 
   assign bank0_read = read_request & ~read_bank;
   assign bank1_read = read_request & read_bank;
-  assign bank0_write = e1_write_q & ~write_bank;
-  assign bank1_write = e1_write_q & write_bank;
+  assign bank0_write = e1_store_q & ~write_bank;
+  assign bank1_write = e1_store_q & write_bank;
 
   srch_sram_512x32 u_prof0 (
     .clk      (clk),
@@ -210,7 +214,7 @@ module srch_energy
   end
 
   // the port has no arbitration, since entries two apart always use different banks
-  assert property (@(posedge clk) disable iff (!rst_n) !(bank0_read && bank0_write) && !(bank1_read && bank1_write))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank0_read && bank0_write) && !(bank1_read && bank1_write))
   else $error("profile read and write in one bank");
 
   // profile filter
@@ -277,11 +281,13 @@ module srch_energy
 
   logic written_first;
   logic written_last;
+  logic cell_written;
 
   assign written_first = (written_offset_q == FIRST_OFFSET);
   assign written_last = (written_offset_q == 5'd0);
 
-  assign fresh_clear = written_valid_q & written_last;
+  assign cell_written = written_valid_q & written_last;
+  assign fresh_clear = cell_written & ~hold_profile;
   assign fresh_clear_slot = e1_slot_q;
 
   // cell peak, ties to the lower offset
@@ -300,7 +306,7 @@ module srch_energy
     if (!rst_n) begin
       peak_valid_q <= 1'b0;
     end else begin
-      peak_valid_q <= fresh_clear;
+      peak_valid_q <= cell_written;
     end
   end
 

@@ -6,6 +6,7 @@ module srch_parser
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        port_enable,
 
   input  logic [15:0] s_fe_tdata,
   input  logic        s_fe_tvalid,
@@ -17,6 +18,7 @@ module srch_parser
   output logic        capture_start,
   output logic        capture_end,
   output logic        capture_done,
+  output logic        capture_mismatch,
 
   output logic [31:0] table_valid,
   input  logic [4:0]  table_slot,
@@ -76,10 +78,12 @@ module srch_parser
   logic        slot_start_q;
   logic        slot_end_q;
   logic        framing_error_q;
+  logic        mismatch_q;
 
   logic        hold_clk;
   logic [4:0]  hold_slot_q;
   logic [8:0]  hold_window_q;
+  logic        hold_restart_q;
   logic        refused;
   logic        timing_accept;
   logic        error_q;
@@ -125,6 +129,9 @@ module srch_parser
       HEADER: begin
         if (transfer) begin
           unique case (s_fe_tdata[15:12])
+            PKT_NULL: begin
+              state_next = s_fe_tlast ? HEADER : DISCARD;
+            end
             PKT_CELLS: begin
               list_end = s_fe_tlast;
               state_next = s_fe_tlast ? HEADER : CELLS;
@@ -213,7 +220,7 @@ module srch_parser
       count_q <= '0;
     end else begin
       state_q <= state_next;
-      tready_q <= state_next != WAIT;
+      tready_q <= port_enable & (state_next != WAIT);
       long_slot_q <= long_slot_next;
       if (slot_start) begin
         count_q <= '0;
@@ -267,6 +274,17 @@ module srch_parser
   assign capture_end = slot_end_q;
   assign capture_done = slot_end_q;
 
+  // a cut or overlong slot must leave the stored profiles alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= 1'b0;
+    end else if (slot_end_q) begin
+      mismatch_q <= framing_error_q;
+    end
+  end
+
+  assign capture_mismatch = mismatch_q;
+
   // timing entry, first word
   srch_clock_gate u_gate_hold (
     .clk        (clk),
@@ -278,6 +296,7 @@ module srch_parser
   always_ff @(posedge hold_clk) begin
     hold_slot_q <= word_q[15:11];
     hold_window_q <= word_q[8:0];
+    hold_restart_q <= word_q[10];
   end
 
   assign refused = hold_window_q > WINDOW_MAX || word_q > OFFSET_MAX;
@@ -338,6 +357,10 @@ module srch_parser
           valid_q[s] <= 1'b0;
         end else if (timing_second_q && refused && entry_hit[s]) begin
           valid_q[s] <= 1'b0;
+        end
+
+        if (timing_accept && hold_restart_q && entry_hit[s]) begin
+          fresh_q[s] <= 1'b1;
         end
 
         if (fresh_clear && fresh_clear_slot == 5'(s)) begin

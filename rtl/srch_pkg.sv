@@ -16,6 +16,7 @@ package srch_pkg;
   localparam int ECIO_BITS = 10;
 
   // packet types in the header word's top four bits
+  localparam logic [3:0] PKT_NULL = 4'h0;
   localparam logic [3:0] PKT_CELLS = 4'h1;
   localparam logic [3:0] PKT_TIMING = 4'h2;
   localparam logic [3:0] PKT_FILTER = 4'h3;

@@ -66,7 +66,7 @@ module srch_rank (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid && rank_pop))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(entry_valid && rank_pop))
   else $error("rank insertion during report");
 
   // entries, each on its own gated clock

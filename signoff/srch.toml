@@ -30,7 +30,7 @@ reason = "the scan chains are stitched by placement, after synthesis"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, released through the two-flop reset synchronizer"
+reason = "asynchronous pin, sampled for assertion and release by the two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -5,7 +5,10 @@ The architecture plan was reviewed before any design work by reviewers who had o
 requirements and the plan. They worked concrete cases through it and reported faults
 with a failing case each. The plan was fixed, and the fixes are part of the Herford-SRCH
 specification and interface documents. The specification was then read once more
-against the same cases while it was written, which added the findings from 10 on.
+against the same cases while it was written, which added the findings from 10 to 15.
+A second review of the plan, by reading alone, reported the cases from 16 on after the
+first implementation had been signed off. Each was worked through a directed test on
+the design as it then stood, and the design was changed where the test failed.
 
 Severity: high stops the block from working or from meeting a target; medium gives a
 wrong result in a reachable case; low is a gap in the documents.
@@ -90,10 +93,12 @@ wrong result in a reachable case; low is a gap in the documents.
      - After a reset the parser discards up to the next TLAST, so the first packet of a
        stream after power-up is lost unless the front end sends a word with TLAST first.
      - medium
-     - The interface states that the front end starts each stream after a reset with a
-       word that carries TLAST, and gives the edge at which it is taken.
-     - bench runs ``reset`` and ``random``: after every reset a TLAST word presented from
-       the release must transfer at edge r + 3
+     - A null packet (type 0, one word with TLAST) that the parser otherwise ignores
+       without a flag; the front end sends it first after every reset. The first fix
+       asked for any word with TLAST, which the front end could not send between wakes
+       without setting the error flag (finding 16).
+     - bench runs ``reset`` and ``random``: after every reset the null packet presented
+       from the release must transfer at edge r + 5, and the next packet is decoded
    * - 11
      - At the largest window start (482 at 32 correlators, 490 at 24) the last
        accumulate cycles shift samples from 5,120 on into taps that no correlator uses,
@@ -136,3 +141,64 @@ wrong result in a reachable case; low is a gap in the documents.
        document states that it never acts. Its branch stays uncovered (branch coverage
        is 99.6%), and a mutant on it can only survive.
      - bench run ``backpressure`` drives full-scale clipped signals (E of about 9.29 M)
+   * - 16
+     - The plan discards up to the next TLAST after every framing error. A slot ended by
+       TLAST at sample 5,000 leaves the stream at a packet boundary, so the next packet
+       is lost whole: a new cell list is dropped with no error flag, or a slot with all
+       its records, and the DSP waits for a TLAST that never comes. After power-up the
+       first cell list is lost the same way.
+     - high
+     - The parser discards only when the failing word has no TLAST (an unknown header
+       without TLAST, a slot cut by its 5,120th sample). This rule was in the interface
+       from its first issue, and the short-slot test passed on the design as it stood.
+       The power-up half is finding 10.
+     - bench run ``framing`` (a slot ended at sample 5,000, then a new cell list and a
+       slot; a short slot, then a slot; null packets between packets) and run ``resync``
+       (the cell list right behind the null packet, after the first reset and after a
+       one-edge reset in mid-capture). All passed on the design as it stood but the
+       null packets, which set the error flag there.
+   * - 17
+     - A slot ended after 100 samples is still measured, on snapshot words left by an
+       older slot. For a cell with P = 10,000 and k = 3 the stale E of about 200 forces
+       k to 1 and writes P = 5,100; the next good slot (E = 10,000) then reports 7,550,
+       about 1.2 dB low, with no error flag. A fresh slot loses its fresh flag to a
+       profile made from stale or never-written words.
+     - high
+     - A wake whose capture is a mismatch still measures and reports every valid cell
+       with the error flag, but writes no profile entry and clears no fresh flag.
+     - bench run ``profile``: four steady wakes at k = 3, a slot cut after 100
+       samples, the stored profile compared directly, then the next good record; and a
+       new slot whose first capture is empty stays fresh. On the design as it stood the
+       good record read ecio -17 where the model gives -21.
+   * - 18
+     - Profile entries are indexed by offset from the window start, and a slot becomes
+       fresh only on a new code or a new valid bit. With the path at offset 20 (P = 10,000,
+       200 elsewhere), the window start moved from 100 to 110 puts the path at offset 10:
+       the forced k of 1 gives P[10] = 4,600 and P[20] = 5,100, and the record reports
+       offset 20, where there is no path, without an error flag.
+     - medium
+     - A restart bit in each timing entry marks the slot fresh. The sender must set it
+       whenever the window moves against the cell's timing, since the block cannot tell
+       that from the window start and chip offset alone.
+     - bench run ``window``: two paths at offset 20 moved by +10 samples, one with
+       restart (offset 10 expected) and one without (offset 20, a stimulus check of the
+       sender rule). On the design as it stood the restarted slot reported offset 20.
+   * - 19
+     - An asynchronous reset assertion reaches the output registers at different times.
+       Late in a cycle in which the DSP takes the last record, some ``m_dsp_tdata`` bits
+       clear before the DSP's edge and ``m_dsp_tvalid`` and ``m_dsp_tlast`` after it, so
+       the DSP takes a complete packet with code 0x1A5 read as 0x005. ``s_fe_tready`` can
+       likewise still be high at an edge after the parser has been cleared. RTL
+       simulation clears every output at once, and STA does not time a clear's arrival
+       at an output.
+     - high
+     - The assertion of ``rst_n`` is synchronized too. Two edges after ``rst_n`` is first
+       sampled low, ``s_fe_tready`` and ``m_dsp_tvalid`` are cleared through their D
+       inputs, and every other register is cleared one edge later. Only ``scan_mode``
+       keeps the direct path.
+     - bench run ``reset``: ``rst_n`` falls 0.3 ns before the edge of the last record's
+       transfer, and in mid-capture, against a bench assertion that the port outputs
+       change only at rising edges outside scan mode. On the design as it stood the
+       assertion failed at the fall of ``rst_n``. The crossings check of the sign-off
+       command holds ``rst_n`` to the synchronizer, and its setup and hold checks time
+       the port registers.

@@ -295,8 +295,11 @@ Scan
 ``scan_mode`` high bypasses the reset synchronizer, so that ``rst_n`` resets the block
 directly and at once, and holds every SRAM enable low. With ``scan_mode`` high the logic
 leaves reset at edge r, the first edge at which ``rst_n`` is sampled high, and
-``s_fe_tready`` is high after edge r. ``scan_mode`` changes only while ``rst_n`` is low,
-and ``rst_n`` stays low for at least four edges after ``scan_mode`` falls, because the
-synchronizer's flops hold shifted data until then. ``scan_en`` high shifts the 16 chains, from
-``scan_in[i]`` to ``scan_out[i]``, and opens every clock gate. In the RTL the scan
-outputs are tied low; the chains are stitched in the layout.
+``s_fe_tready`` is high after edge r. ``scan_mode`` changes only while ``rst_n`` is low.
+The synchronizer's flops are on the scan chains, so before ``scan_mode`` falls ``rst_n``
+must have been sampled low at four edges with ``scan_en`` low. The block then stays in
+reset when ``scan_mode`` falls and leaves it as after any reset, at edge r + 4.
+
+``scan_en`` high shifts the 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, and opens
+every clock gate. In the RTL the scan outputs are tied low; the chains are stitched in
+the layout.

@@ -781,6 +781,7 @@ module srch_tb;
     cell_t cells[$];
     cell_t kept[$];
     cell_t ties[$];
+    cell_t pair[$];
 
     // no cell
     send_cell_list(cells);
@@ -841,6 +842,20 @@ module srch_tb;
     synthesize(6.0);
     send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
     finish_wake();
+
+    // Slot 0 with each other slot in turn, so that every slot is once the last of two pending.
+    // A slot header with TLAST keeps these wakes short, and both cells are still measured and
+    // reported, with the error flag and ecio -512.
+    for (int b = 1; b < SLOTS; b++) begin
+      pair.delete();
+      pair.push_back(make_cell(0, 200, 0, 0, 4));
+      pair.push_back(make_cell(b, 13 * b, 0, 0, 4));
+      send_cell_list(pair);
+      send_slot(0, -1);
+      expect_cells(pair, $sformatf("slots 0 and %0d", b));
+      expect_error(1'b1, $sformatf("slots 0 and %0d", b));
+      finish_wake();
+    end
   endtask
 
   task automatic test_window();
@@ -947,8 +962,11 @@ module srch_tb;
   // every offset at low level, with k at its reset value
   task automatic test_sweep();
     cell_t  cells[$];
+    cell_t  restarted[$];
     int     peak[SLOTS];
     longint previous[SLOTS];
+    longint stored[SLOTS][SLOTS];
+    longint cleared[SLOTS];
 
     // low four bits of every table word kept off 4, so that a k taken from the wrong packet shows
     for (int s = 0; s < SLOTS; s++) begin
@@ -972,7 +990,26 @@ module srch_tb;
     send_cell_list(cells);
     send_timing(cells);
     for (int w = 0; w < 4; w++) begin
+      // In the last wake slot 6 restarts in place and every slot is listed again with its own
+      // code. Only slot 6 may start fresh, so a restart that leaks into a later table update shows.
+      if (w == 3) begin
+        restarted.push_back(cells[6]);
+        restarted[0].restart = 1'b1;
+        send_timing(restarted);
+        send_cell_list(cells);
+        stored = model.profile;
+      end
+
       send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      if (w == 3) begin
+        while (model.state != PARSE_CAPTURE)
+          @(negedge clk_core);
+        for (int s = 0; s < SLOTS; s++)
+          if (model.fresh[s] != (s == restarted[0].slot))
+            fail($sformatf("stimulus check, slot %0d has fresh %0d in the model after the restart",
+                           s, model.fresh[s]));
+      end
+
       wait_first_record();
       if (model.wake_cells != SLOTS)
         fail($sformatf("model measures %0d cells, expected %0d", model.wake_cells, SLOTS));
@@ -987,6 +1024,16 @@ module srch_tb;
         if (w >= 2 && 2 * (difference < 0 ? -difference : difference) > previous[s])
           fail($sformatf("stimulus check, wake %0d does not use k at the peak of slot %0d", w + 1, s));
         previous[s] = model.profile[s][peak[s]];
+      end
+
+      // a settled slot taken as fresh must change its record
+      if (w == 3) begin
+        foreach (cleared[d])
+          cleared[d] = 0;
+        for (int s = 0; s < SLOTS; s++)
+          if (s != restarted[0].slot
+              && record_from(cells[s], stored[s]) == record_from(cells[s], cleared))
+            fail($sformatf("stimulus check, slot %0d gives the same record when fresh", s));
       end
       finish_wake();
     end
@@ -1037,7 +1084,7 @@ module srch_tb;
     peak_offset = 0;
     for (int d = 0; d < NUM_CORR; d++) begin
       longint entry_value;
-      entry_value = filter_update(model.energy[entry.slot][d], previous[d], entry.k);
+      entry_value = filter_update(model.energy[entry.slot][d], previous[d], model.k[entry.slot]);
       if (entry_value > peak) begin
         peak = entry_value;
         peak_offset = d;

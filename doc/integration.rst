@@ -2,8 +2,8 @@ Herford-SRCH integration notes
 ==============================
 
 ``srch`` is delivered as a hard block for a flat placement in the chip. The figures
-below are from the whole sign-off run recorded in the runs table; the RTL is frozen at
-that run's commit.
+below are from the latest whole sign-off run recorded in the runs table, on the RTL
+revised for the second design review.
 
 Views
 -----
@@ -45,8 +45,8 @@ Clock
 -----
 
 ``clk_core`` enters at the south pin. The block's own tree gives an insertion delay at
-the slow corner of 1.39 ns on average (1.34 to 1.44 ns at the flops, 1.01 to 1.33 ns at
-the SRAM clock pins, which lead on purpose), 0.89 ns at the typical and 0.61 ns at the
+the slow corner of 1.38 ns on average (1.33 to 1.42 ns at the flops, 0.92 to 1.26 ns at
+the SRAM clock pins, which lead on purpose), 0.87 ns at the typical and 0.59 ns at the
 fast corner. The chip's tree must balance the front end and the finger blocks to these
 figures; the limit of the specification is 2.7 ns.
 
@@ -80,13 +80,13 @@ Test
 ----
 
 ``scan_mode`` is static in test and bypasses the reset synchronizer; ``scan_en`` shifts
-16 chains of 403 or 404 flops from ``scan_in[i]`` to ``scan_out[i]`` at up to 20 MHz. The
+16 chains of 404 or 405 flops from ``scan_in[i]`` to ``scan_out[i]`` at up to 20 MHz. The
 chains are ordered by placement; the final netlist gives their order.
 
 Power
 -----
 
-On the sustained workload (two wakes of 32 cells) the block draws 37.1 mW at the typical
-corner, 7.9 mW of it in the SRAMs and 7.5 mW in the clock tree. With the supply fed at
-its TopMetal1 pins the static drop inside the block is 0.9 mV (0.07%), so nearly all of
+On the sustained workload (two wakes of 32 cells) the block draws 37.2 mW at the typical
+corner, 7.9 mW of it in the SRAMs and 7.8 mW in the clock tree. With the supply fed at
+its TopMetal1 pins the static drop inside the block is 1.2 mV (0.10%), so nearly all of
 the 3% budget per rail is left for the chip's grid above it.

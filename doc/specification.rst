@@ -214,8 +214,9 @@ and the plan is 2.4 ns. The SRAM clock pins may lead the flops by up to 0.5 ns t
 the read path. IHP's fanout limit of 8 binds the tree too.
 
 The tree is built from the south pin with clusters of at most eight sinks within 120 um
-and a sg13g2_buf_16 root: 1,556 buffers, a mean insertion delay of 1.39 ns at the slow
-corner and a spread of about 0.1 ns over the flops. Clusters of 60 um gave 2,432 buffers
+and a sg13g2_buf_16 root: 1,449 buffers, a mean insertion delay of 1.38 ns at the slow
+corner and a spread of about 0.1 ns over the flops on the revised RTL (1,556 buffers and
+1.39 ns on the first implementation). Clusters of 60 um gave 2,432 buffers
 and 1.71 ns, because they cut the gated register groups into small pieces. An SRAM clock
 pin that leads the flops' mean by more than 0.45 ns gets delay buffers in front of it.
 
@@ -228,7 +229,7 @@ and after it at others, so that the DSP would take a half-cleared record, or the
 end a word while the parser was already cleared. Clock-to-output timing of the port
 registers is checked by STA, while the arrival of an asynchronous clear at an output is
 not. In ``scan_mode`` ``rst_n`` drives the clear directly. Full scan uses 16 chains of equal
-length within one flop (403 and 404 flops), stitched by placement, and no chain ends on a
+length within one flop (404 and 405 flops), stitched by placement, and no chain ends on a
 synchronizer's first stage. ``scan_en`` has its own tree of buffers, each driving at most
 eight loads. The block holds no key or secret, so scan access is not restricted.
 

@@ -20,6 +20,10 @@ route, SRAM hold margin     f84b1fa routed       0.00      0.00   0.068  0      
 sign-off, whole             bc20b26 sign-off     0.00      0.00   0.068  0         0        61%   741,133
 make signoff, clean clone   f96e4df sign-off     0.00      0.00   0.068  0         0        61%   741,133
 make signoff, clean clone   7664271 sign-off     0.00      0.00   0.068  0         0        61%   741,133
+synthesis, review revision  1d7bbba synthesis    +0.02     \-     \-     \-        \-       \-    577,069
+placement, review revision  1d7bbba placement    0.00      0.00   1.07   \-        \-       60%   715,505
+make signoff, working tree  a48fde7 sign-off     0.00      0.00   0.073  0         0        62%   744,780
+sign-off with record        388cdd9 sign-off     0.00      0.00   0.073  0         0        62%   744,780
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -33,5 +37,8 @@ Records:
 - First placement
 - First clock tree and routing
 - First whole sign-off run
+- RTL revision for the second design review
 
-The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f.
+The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
+was revised once, at commit 1d7bbba, for the cases of the second design review, and the
+layout was rebuilt inside the frozen outline.

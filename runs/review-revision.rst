@@ -96,4 +96,21 @@ wrapper mutants surviving, 100% of lines and 99.6% of branches covered.
 CI (``.ci/run`` on a clean clone with an empty home) passed on commits a48fde7 (14
 minutes) and 388cdd9 (16 minutes, beside the sign-off run).
 
+``make THREADS=8 signoff`` from a clean checkout of commit f032adc (fresh clone, empty
+build folder and home) rebuilt the block in 22 minutes and gave SIGNOFF PASS with 30
+checks, the record against ``runs/signoff.csv`` included, and every own check and
+equivalence passing. Its final DEF is byte-identical to the one signed off in the
+working tree.
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS srch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   stage_report: pass
+   insertion_delay: pass
+   scan_order: every chain follows build/flow/scan_chains.txt
+   scan_shift: every chain shifts its pattern through in exactly its length
+   reset: s_fe_tready 1, m_dsp_tvalid 0, m_dsp_tlast 0, known at every check in and after reset
+   [eqcheck] Verdict: EQUIVALENT (exit 0) ... cells ignored: sg13g2_antennanp
+
 Not run: the kit's extra DRC rules and the stricter antenna deck, as before.

@@ -24,10 +24,12 @@ synthesis, review revision  1d7bbba synthesis    +0.02     \-     \-     \-     
 placement, review revision  1d7bbba placement    0.00      0.00   1.07   \-        \-       60%   715,505
 make signoff, working tree  a48fde7 sign-off     0.00      0.00   0.073  0         0        62%   744,780
 sign-off with record        388cdd9 sign-off     0.00      0.00   0.073  0         0        62%   744,780
+make signoff, clean clone   f032adc sign-off     0.00      0.00   0.073  0         0        62%   744,780
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
-at placement, +0.75 ns after routing and at sign-off. Hold is the worst of the slow and
+at placement, +0.75 ns after routing and at sign-off, and +0.53 ns at placement and
++0.68 ns at sign-off on the revised RTL. Hold is the worst of the slow and
 fast corners. The DRC column counts the router's violations at the flow's end and the
 kit deck's markers at sign-off.
 

@@ -113,4 +113,18 @@ working tree.
    reset: s_fe_tready 1, m_dsp_tvalid 0, m_dsp_tlast 0, known at every check in and after reset
    [eqcheck] Verdict: EQUIVALENT (exit 0) ... cells ignored: sg13g2_antennanp
 
-Not run: the kit's extra DRC rules and the stricter antenna deck, as before.
+The stricter antenna deck of the sign-off command's closing notes (the kit's antenna deck
+with the diode credit counted only for a diode on the gate's own net) was run once by
+hand with KLayout on the final GDS of this layout: 0 markers, in 21 minutes. It is not
+part of ``make signoff``.
+
+The sign-off command's drc check was also run once with the kit's extra rules, from a
+scratch copy of the configuration with ``[decks] extra_rules = true``
+(``signoff run ... --only drc``) on the same GDS: 862 rules against the 590 main ones, 0
+markers, in 56 minutes. The committed configuration keeps the extra rules off, so
+``make signoff`` does not repeat this. Density was not checked in either run.
+
+::
+
+   PASS  drc          3 of 3 items passed, 3358 s
+           note: density was not checked

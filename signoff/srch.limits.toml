@@ -60,3 +60,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_cell_cycles"
 max = 1200
+
+# outline frozen with the RTL: die 1,837.44 x 1,232.28 um, core 1.5:1 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2264000
+max = 2264500

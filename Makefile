@@ -142,7 +142,7 @@ gds: $(FLOW_DIR)/final.gds
 
 # checks on the placed design
 
-.PHONY: check-floorplan check-floorplan-case check-fanout check-fanout-case equivalence early
+.PHONY: check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case equivalence early
 check-floorplan: $(FLOW_DIR)/3_place.def
 	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/check_floorplan.tcl
 
@@ -153,6 +153,14 @@ check-floorplan-case: $(FLOW_DIR)/3_place.def
 	grep -q "orientation" $(FLOW_DIR)/check_floorplan_case.log
 	grep -q "halo" $(FLOW_DIR)/check_floorplan_case.log
 	@echo "check-floorplan-case: the check refused the case"
+
+# the case widens the die and the flow's outline settings by one site, which the check must refuse
+check-outline-case: $(FLOW_DIR)/3_place.def
+	! LAYOUT_DEF=$(FLOW_DIR)/3_place.def CHECK_CASE=tests/cases/floorplan_wider_outline.tcl \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_outline_case.log
+	grep "frozen outline" $(FLOW_DIR)/check_outline_case.log
+	grep -q "flow's core setting" $(FLOW_DIR)/check_outline_case.log
+	@echo "check-outline-case: the check refused the wider outline"
 
 check-fanout: $(FLOW_DIR)/3_place.def
 	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/fanout_report.tcl
@@ -186,7 +194,7 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-ci: function place check-floorplan check-floorplan-case check-fanout check-fanout-case check-stages check-stages-case \
+ci: function place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages check-stages-case \
   check-scan check-scan-case check-reset check-reset-case check-insertion-case equivalence early
 	@echo "ci: every step passed"
 

@@ -238,11 +238,18 @@ Floorplan
 
 The outline is a 1.5:1 rectangle, sized at RTL freeze for 54% starting utilization:
 the synthesized cell area plus the five macros' area over the core area. The macros
-take 3 x 150,102 + 2 x 79,721 = 609,749 um2. With the 577,290 um2 of synthesized cells
-at ``NUM_CORR`` = 24 the core is 2.198 mm2, 1,817.28 x 1,209.60 um, inside a die of
-1,837.44 x 1,232.28 um; the core's corner sits on the site, row and track grids. Scan
-flops, the clock tree and repair then add about 28% to the cell area, for 61.5% final
-utilization.
+take 3 x 150,102 + 2 x 79,721 = 609,749 um2. The synthesis of the frozen RTL (commit
+96a6a7f, run "synthesis, NUM_CORR 24" of the runs table) gave 577,290 um2 of cells as the
+floorplan stage counts them, so the core is 2.198 mm2, 1,817.28 x 1,209.60 um, inside a
+die of 1,837.44 x 1,232.28 um (2,264,241 um2). The core's corner sits on the site, row and
+track grids, 10.08 um from the die's west and east edges and 11.34 um from its south and
+north edges. Scan flops, the clock tree and repair then add about 28% to the cell area,
+for 61.5% final utilization.
+
+The outline is frozen. The flow's settings hold the die and core as fixed numbers, and
+the floorplan check refuses a layout or a setting with any other outline. A later
+netlist is placed in the same outline, and the floorplan stage only reports its starting
+utilization (54.00% for the revised RTL of commit 1d7bbba).
 
 ========================== ==========================================================
 Region                     Content

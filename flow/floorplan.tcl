@@ -15,7 +15,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size from the netlist
+# starting utilization of this netlist in the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -31,20 +31,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+lassign $core_area core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set core_lx $core_margin_x
-set core_ly $core_margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 [expr {$core_ux + $core_margin_x}] [expr {$core_uy + $core_margin_y}]] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 
 # tracks
 foreach layer $track_layers {

@@ -27,11 +27,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 
 set synth_dont_use [concat $dont_use_cells {sg13g2_IOPad* sg13g2_sdf* sg13g2_dlygate*}]
 
 # floorplan
-set utilization 0.54
-set aspect 1.5
-# margins keep the core corner on the site, row and track grids
-set core_margin_x 10.08
-set core_margin_y 11.34
+# the outline was frozen with the RTL, at 54% starting utilization and 1.5:1, and no longer follows the netlist.
+# The margins keep the core's corner on the site, row and track grids.
+set die_area {0 0 1837.44 1232.28}
+set core_area {10.08 11.34 1827.36 1220.94}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -6,6 +6,9 @@ source flow/broadcast.tcl
 set target_utilization 54.0
 set utilization_tolerance 0.5
 set target_aspect 1.5
+# outline frozen with the RTL: die and core corners in um
+set frozen_die {0 0 1837.44 1232.28}
+set frozen_core {10.08 11.34 1827.36 1220.94}
 set target_halo 20.0
 set target_chains 16
 set top_signal_layer Metal5
@@ -42,26 +45,49 @@ proc um {value} {
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# starting utilization
+# frozen outline, in the layout and in the flow's settings
+proc box_um {box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}
+}
+proc same_box {left right} {
+  foreach a $left b $right {
+    if {$b eq "" || abs($a - $b) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+set outline_failures $failures
+foreach {name layout setting frozen} [list die [box_um $die] $die_area $frozen_die core [box_um $core] $core_area $frozen_core] {
+  if {![same_box $layout $frozen]} {
+    fail "$name ([join $layout { }]) um differs from the frozen outline ([join $frozen { }])"
+  }
+  if {![same_box $setting $frozen]} {
+    fail "the flow's $name setting ([join $setting { }]) differs from the frozen outline ([join $frozen { }])"
+  }
+}
+if {$failures == $outline_failures} {
+  pass [format "frozen outline, die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] \
+    [um [$core dx]] [um [$core dy]]]
+}
+
+# starting utilization of this netlist and aspect of the frozen core
 set counts [open $synth_dir/counts.txt]
 set figures [dict create {*}[read $counts]]
 close $counts
-set starting [expr {100.0 * ([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / $core_area}]
+set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
+set starting [expr {100.0 * ([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / $core_um2}]
 if {abs($starting - $target_utilization) > $utilization_tolerance} {
   fail [format "starting utilization %.2f%%, target %.1f%% within %.1f" $starting $target_utilization $utilization_tolerance]
 } else {
   pass [format "starting utilization %.2f%%" $starting]
 }
-if {abs(100.0 * $utilization - $target_utilization) > 1e-6} {
-  fail "the flow sizes the core for [expr {100.0 * $utilization}]%"
-}
 set aspect_now [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect_now - $target_aspect) > 0.01} {
   fail [format "core aspect %.3f, target %.2f" $aspect_now $target_aspect]
 } else {
-  pass [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect_now]
+  pass [format "core aspect %.3f" $aspect_now]
 }
 
 # macro rows, orientation and grid

@@ -111,7 +111,9 @@ working tree.
    scan_order: every chain follows build/flow/scan_chains.txt
    scan_shift: every chain shifts its pattern through in exactly its length
    reset: s_fe_tready 1, m_dsp_tvalid 0, m_dsp_tlast 0, known at every check in and after reset
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... cells ignored: sg13g2_antennanp
+
+Both steps of the equivalence check ended with the netlists proved equal (exit status
+0), the layout step with the antenna diodes left out.
 
 The stricter antenna deck of the sign-off command's closing notes (the kit's antenna deck
 with the diode credit counted only for a diode on the gate's own net) was run once by

@@ -111,7 +111,9 @@ puts in its header), and the run compares its figures with ``runs/signoff.csv``:
    insertion_delay: pass
    scan_shift: every chain shifts its pattern through in exactly its length
    reset: s_fe_tready 1, m_dsp_tvalid 0, m_dsp_tlast 0, known at every check in and after reset
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... (final netlist against the synthesized one)
+
+The equivalence check then proved the synthesized netlist equal to the RTL and the final
+netlist equal to the synthesized one (exit status 0 in both steps).
 
 The same clean rebuild of commit 7664271, whose scan check also compares every chain
 with its stitched order, built the same final DEF and ended the same way, with

@@ -195,7 +195,8 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 ci: function place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages check-stages-case \
-  check-scan check-scan-case check-reset check-reset-case check-insertion-case equivalence early
+  check-scan check-scan-case check-reset check-reset-case check-insertion-case check-gating check-gating-case \
+  equivalence early
 	@echo "ci: every step passed"
 
 # the whole sign-off on the final layout, then the own checks on the same layout; a failing sign-off still
@@ -203,7 +204,7 @@ ci: function place check-floorplan check-floorplan-case check-outline-case check
 FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_SPEF=$(FLOW_DIR)/final.spef
 
 own-checks: $(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory check-stages check-insertion check-scan check-reset $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory check-stages check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png

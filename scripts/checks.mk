@@ -7,7 +7,7 @@ SCAN_ORDER ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_DIR ?= $(FLOW_DIR)/checks
 
 .PHONY: check-stages check-stages-case check-insertion check-insertion-case check-scan check-scan-case \
-  check-scan-order-case check-reset check-reset-case
+  check-scan-order-case check-reset check-reset-case check-gating check-gating-case
 
 # energy path stages
 check-stages: $(CHECK_DEF)
@@ -73,3 +73,16 @@ check-reset-case:
 	grep -m 3 "m_dsp_tlast x" $(RESET_CASE_DIR)/reset_check.log
 	grep -q "a control output is unknown" $(RESET_CASE_DIR)/rtl.log
 	@echo "check-reset-case: the simulation found the unknown output"
+
+# clock gating of every flop
+check-gating: $(CHECK_DEF)
+	LAYOUT_DEF=$(CHECK_DEF) $(PNR) scripts/clock_gating.tcl
+
+# the case moves the cell peak registers off their clock gate onto the clock port's net
+check-gating-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	! LAYOUT_DEF=$(CHECK_DEF) CHECK_CASE=tests/cases/gating_free_clock.tcl $(PNR) scripts/clock_gating.tcl \
+	  > $(CHECK_DIR)/clock_gating_case.log
+	grep "u_energy.peak_p_q is on the free clock with no reason listed" $(CHECK_DIR)/clock_gating_case.log
+	grep -q "^clock_gating: FAIL" $(CHECK_DIR)/clock_gating_case.log
+	@echo "check-gating-case: the check refused the registers moved off their gate"

@@ -202,10 +202,63 @@ low and A_DLY high. In ``scan_mode`` every memory enable is held low.
 Clocking, reset and test
 ------------------------
 
-``clk_core`` is the only clock. Every group of registers that does not load every cycle
-sits behind an ``srch_clock_gate`` (sg13g2_slgcp_1, test enable ``scan_en``), so that the
-correlators, delay line, dump chain, energy pipeline, ring, cell table and list clock
-only when they work. The SRAM clocks are not gated, since their enables serve.
+``clk_core`` is the only clock. The register groups sit behind an ``srch_clock_gate``
+(sg13g2_slgcp_1, test enable ``scan_en``), so that the correlators, delay line, dump
+chain, energy pipeline, ring, cell table and list clock only when they work. The SRAM
+clocks are not gated, since their enables serve.
+
+The registers of the table below stay on the free clock. The reset synchronizer must
+clock while the reset is asserted. Strobes, enables and valid bits are loaded every
+cycle so that they fall again, and the snapshot read pipeline loads its bank and
+alignment fields beside its valid bit. State machines and counters load every cycle
+while their unit works, and a gate on one to four control bits would save little.
+Three registers have no such reason: the cell list membership ``named_q`` loads only on
+cell list words, the rank valid bits only on a wake start, an insertion or a pop, and
+the snapshot word count once in four samples, but the RTL leaves them on the free clock.
+
+================== ==================== ===== ==========================================================
+Unit               Kind                 Flops Registers
+================== ==================== ===== ==========================================================
+``u_reset_sync``   reset synchronizer       4 ``stage1_q`` to ``stage4_q``
+``u_parser``       strobe or valid bit      9 ``cell_entry_q``, ``filter_entry_q``, ``list_end_q``,
+                                              ``timing_first_q``, ``timing_second_q``, ``sample_q``,
+                                              ``slot_start_q``, ``slot_end_q``, ``framing_error_q``
+``u_parser``       state or counter        17 ``state_q``, ``tready_q``, ``count_q``
+``u_parser``       control bits             3 ``long_slot_q``, ``mismatch_q``, ``error_q``
+``u_parser``       cell list membership    32 ``named_q``
+``u_capture``      strobe or valid bit      1 ``write_q``
+``u_capture``      state or counter         2 ``lane_q``
+``u_capture``      snapshot word count     11 ``word_q``
+``u_snapshot``     strobe or valid bit      2 ``read_q``, ``replay_valid_q``
+``u_snapshot``     read pipeline field      8 ``read_bank_q``, ``read_align_q``, ``replay_bank_q``,
+                                              ``replay_align_q``
+``u_seq``          strobe or enable        62 ``wake_start_q``, ``report_empty_q``, ``code_prepare_q``,
+                                              ``read_enable_q``, ``code_load_q``, ``code_step_q``,
+                                              ``acc_en_q``, ``dump_q`` and its 54 copies
+``u_seq``          state or counter        22 ``cycle_q``, ``read_word_q``
+``u_seq``          control bits             7 ``running_q``, ``cell_active_q``, ``symbol_q``, ``last_q``
+``u_codegen``      state or counter         4 ``bit_q``
+``u_codegen``      control bits             1 ``busy_q``
+``u_delay_line``   strobe or valid bit      1 ``word_valid_q``
+``u_corr_array``   state or counter         5 ``head_offset_q``
+``u_corr_array``   control bits             2 ``head_valid_q``, ``restart_q``
+``u_energy``       strobe or valid bit      5 ``e0_valid_q``, ``e1_write_q``, ``e1_store_q``,
+                                              ``written_valid_q``, ``peak_valid_q``
+``u_ecio``         strobe or valid bit      1 ``entry_valid_q``
+``u_rank``         control bits             1 ``report_q``
+``u_rank``         rank valid bits         32 ``valid_q``
+``u_dsp_tx``       strobe or valid bit      1 ``wake_done_q``
+``u_dsp_tx``       control bits             2 ``tvalid_q``, ``first_q``
+================== ==================== ===== ==========================================================
+
+The clock gating check traces the clock pin of every flop and latch through the tree's
+buffers and inverters to a gate or to ``clk_core``. It fails on a register on the free
+clock that the table does not name, on a name in the table that matches no such
+register, on a gate whose clock is not ``clk_core`` or whose test enable is not
+``scan_en``, and on any clock pin that reaches neither. The gates and the placement's
+register copies are in place before the tree is built, and the tree adds only buffers
+and inverters, so the check gives the same result on the placed layout and CI runs it
+there.
 
 The clock enters on the south edge, in the gap of the south macro row. Insertion delay
 at the slow corner must stay at or below 2.7 ns to every flop and SRAM clock pin, so

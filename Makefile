@@ -214,34 +214,67 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 # hand-off views
 
 HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC)))
-HANDOFF_INPUTS := $(addprefix $(FLOW_DIR)/final.,odb def v spef sdc gds) $(SDC) flow/handoff_abstract.tcl \
-  flow/handoff_timing.tcl flow/handoff_check.tcl flow/settings.tcl
-export HANDOFF_DIR
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC)))
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export HANDOFF_DIR HANDOFF_MODES HANDOFF_CORNERS
 
-$(HANDOFF_DIR)/handoff.sha256: $(HANDOFF_INPUTS) FORCE
-	$(call checksums,$(PNR) $(HANDOFF_CORNERS))
+$(HANDOFF_DIR)/copies.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(SDC) FORCE
+	$(call checksums,cp)
 
-$(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v spef): $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_DIR)/handoff.sha256
+$(HANDOFF_DIR)/abstract.sha256: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl flow/settings.tcl FORCE
+	$(call checksums,$(PNR))
+
+$(HANDOFF_DIR)/extract.sha256: $(FLOW_DIR)/final.odb flow/handoff_extract.tcl flow/settings.tcl $(RCX_RULES) \
+  $(PLATFORM_DIR)/lef/sg13g2_tech.lef FORCE
+	$(call checksums,$(PNR))
+
+$(HANDOFF_DIR)/constraints.sha256: $(FLOW_DIR)/final.odb $(SDC) flow/handoff_constraints.tcl flow/read_corners.tcl \
+  flow/settings.tcl FORCE
+	$(call checksums,$(PNR))
+
+$(HANDOFF_DIR)/timing.sha256: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.sdc $(HANDOFF_DIR)/work/final_shift.sdc \
+  $(HANDOFF_SPEFS) flow/handoff_timing.tcl flow/settings.tcl FORCE
+	$(call checksums,$(PNR))
+
+$(HANDOFF_DIR)/check.sha256: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.def $(GDS_LEFS) flow/handoff_check.tcl flow/settings.tcl \
+  FORCE
+	$(call checksums,openroad $(HANDOFF_MODES) $(HANDOFF_CORNERS))
+
+$(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v): $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_DIR)/copies.sha256
 	cp $(FLOW_DIR)/final.$* $@
 
-$(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC))): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/handoff.sha256
+$(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC))): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/copies.sha256
 	cp constraints/$*.sdc $@
 
-$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v &: $(HANDOFF_DIR)/handoff.sha256
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v &: $(HANDOFF_DIR)/abstract.sha256
 	$(call PNR_STAGE,$(HANDOFF_DIR)/abstract.log,flow/handoff_abstract.tcl)
 
-# each corner's view is written in a session of its own, since with several corners loaded every view takes
-# the slow corner's clock-to-output delays
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: export HANDOFF_CORNER = $*
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/handoff.sha256
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: export HANDOFF_CORNER = $*
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/extract.sha256
+	$(call PNR_STAGE,$(HANDOFF_DIR)/extract_$*.log,flow/handoff_extract.tcl)
+
+# the final stage writes the func mode's SDC, this stage the other modes' in the same way
+$(HANDOFF_DIR)/work/final_%.sdc: export HANDOFF_MODE = $*
+$(HANDOFF_DIR)/work/final_%.sdc: $(HANDOFF_DIR)/constraints.sha256
+	$(call PNR_STAGE,$(HANDOFF_DIR)/constraints_$*.log,flow/handoff_constraints.tcl)
+
+# each view is written in a session of its own, since with several corners loaded every view takes the slow
+# corner's clock-to-output delays
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: export HANDOFF_MODE = $(firstword $(subst _, ,$*))
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: export HANDOFF_CORNER = $(patsubst $(HANDOFF_MODE)_%,%,$*)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/timing.sha256
 	$(call PNR_STAGE,$(HANDOFF_DIR)/timing_$*.log,flow/handoff_timing.tcl)
+
+$(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
+	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
 .PHONY: handoff
 .NOTPARALLEL: handoff
-handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v $(HANDOFF_LIBS)
-	HANDOFF_LIBS="$(HANDOFF_LIBS)" openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl \
-	  | tee $(HANDOFF_DIR)/check.log
+handoff: $(HANDOFF_DIR)/check.log
+	@grep -h "^handoff:" $(HANDOFF_DIR)/check.log
 	@grep -H "^worst slack" $(HANDOFF_DIR)/timing_*.log

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
+set modes $::env(HANDOFF_MODES)
+set corners $::env(HANDOFF_CORNERS)
 set failures 0
 
 proc fail {message} {
@@ -114,8 +116,18 @@ if {$failures == 0} {
 }
 
 # timing views
-foreach lib_file $::env(HANDOFF_LIBS) {
+set lib_files {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend lib_files $handoff_dir/${design}_${mode}_$corner.lib
+  }
+}
+foreach lib_file $lib_files {
   set library_name [file rootname [file tail $lib_file]]
+  if {![file exists $lib_file]} {
+    fail "no view $lib_file"
+    continue
+  }
   if {[catch {read_liberty $lib_file} message]} {
     fail "$lib_file does not read: $message"
     continue

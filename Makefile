@@ -220,6 +220,8 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC)))
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
+HANDOFF_REPORTS := $(HANDOFF_DIR)/stage_report.rpt $(HANDOFF_DIR)/fanout_report.rpt
+HANDOFF_STAGE_SPEF := $(HANDOFF_DIR)/$(DESIGN)_slow_1p08V_125C.spef
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export HANDOFF_DIR HANDOFF_MODES HANDOFF_CORNERS
 
@@ -239,6 +241,11 @@ $(HANDOFF_DIR)/constraints.sha256: $(FLOW_DIR)/final.odb $(SDC) flow/handoff_con
 
 $(HANDOFF_DIR)/timing.sha256: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.sdc $(HANDOFF_DIR)/work/final_shift.sdc \
   $(HANDOFF_SPEFS) flow/handoff_timing.tcl flow/settings.tcl FORCE
+	$(call checksums,$(PNR))
+
+$(HANDOFF_DIR)/reports.sha256: $(FLOW_DIR)/final.def $(HANDOFF_STAGE_SPEF) scripts/stage_report.tcl \
+  scripts/fanout_report.tcl constraints/func.sdc constraints/environment.sdc flow/location.tcl flow/broadcast.tcl \
+  flow/read_kit.tcl flow/settings.tcl FORCE
 	$(call checksums,$(PNR))
 
 $(HANDOFF_DIR)/check.sha256: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.def $(GDS_LEFS) flow/handoff_check.tcl flow/settings.tcl \
@@ -270,11 +277,20 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: export HANDOFF_CORNER = $(patsubst $(HANDOFF_MOD
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/timing.sha256
 	$(call PNR_STAGE,$(HANDOFF_DIR)/timing_$*.log,flow/handoff_timing.tcl)
 
+# the reports of the final layout, the stage report on the slow corner's parasitics of the views
+$(HANDOFF_DIR)/stage_report.rpt: $(HANDOFF_DIR)/reports.sha256
+	LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_SPEF=$(HANDOFF_STAGE_SPEF) $(PNR) scripts/stage_report.tcl > $@ \
+	  || { tail -n 8 $@; exit 1; }
+
+$(HANDOFF_DIR)/fanout_report.rpt: $(HANDOFF_DIR)/reports.sha256
+	LAYOUT_DEF=$(FLOW_DIR)/final.def $(PNR) scripts/fanout_report.tcl > $@ || { tail -n 3 $@; exit 1; }
+
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
 	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
 .PHONY: handoff
 .NOTPARALLEL: handoff
-handoff: $(HANDOFF_DIR)/check.log
+handoff: $(HANDOFF_DIR)/check.log $(HANDOFF_REPORTS)
 	@grep -h "^handoff:" $(HANDOFF_DIR)/check.log
+	@grep -h "^spread\|^stage_report:\|^fanout:" $(HANDOFF_REPORTS)
 	@grep -H "^worst slack" $(HANDOFF_DIR)/timing_*.log

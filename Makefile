@@ -288,9 +288,30 @@ $(HANDOFF_DIR)/fanout_report.rpt: $(HANDOFF_DIR)/reports.sha256
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
 	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
-.PHONY: handoff
+.PHONY: handoff check-handoff-case
 .NOTPARALLEL: handoff
 handoff: $(HANDOFF_DIR)/check.log $(HANDOFF_REPORTS)
 	@grep -h "^handoff:" $(HANDOFF_DIR)/check.log
 	@grep -h "^spread\|^stage_report:\|^fanout:" $(HANDOFF_REPORTS)
 	@grep -H "^worst slack" $(HANDOFF_DIR)/timing_*.log
+
+# the first case copies the views with clk_core's gate area moved ahead of the model statement that clears it,
+# scan_mode's diode left out of its diffusion area, a gate area on VDD, without one shift view and the fast corner's
+# parasitics, and with the typical corner's parasitics cut in half; the second gives every corner the slow
+# corner's parasitics
+HANDOFF_CASE_DIR = $(CHECK_DIR)/handoff_case
+check-handoff-case: $(HANDOFF_DIR)/check.log
+	tests/cases/handoff_damaged.sh $(HANDOFF_DIR) $(HANDOFF_CASE_DIR)/damaged
+	! HANDOFF_DIR=$(HANDOFF_CASE_DIR)/damaged openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl \
+	  > $(HANDOFF_CASE_DIR)/damaged.log
+	grep "FAIL PIN clk_core has no antenna figure" $(HANDOFF_CASE_DIR)/damaged.log
+	grep "FAIL PIN scan_mode diffusion area 0.7086 um2 as read back, 2.0154 um2" $(HANDOFF_CASE_DIR)/damaged.log
+	grep "FAIL supply PIN VDD has antenna figures" $(HANDOFF_CASE_DIR)/damaged.log
+	grep "FAIL no view .*$(DESIGN)_shift_fast_1p32V_m40C.lib" $(HANDOFF_CASE_DIR)/damaged.log
+	grep "FAIL no parasitics .*$(DESIGN)_fast_1p32V_m40C.spef" $(HANDOFF_CASE_DIR)/damaged.log
+	grep "FAIL .*$(DESIGN)_typ_1p20V_25C.spef \(does not read\|leaves\)" $(HANDOFF_CASE_DIR)/damaged.log
+	tests/cases/handoff_one_spef.sh $(HANDOFF_DIR) $(HANDOFF_CASE_DIR)/one_spef
+	! HANDOFF_DIR=$(HANDOFF_CASE_DIR)/one_spef openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl \
+	  > $(HANDOFF_CASE_DIR)/one_spef.log
+	grep "FAIL wire capacitance does not fall" $(HANDOFF_CASE_DIR)/one_spef.log
+	@echo "check-handoff-case: the check refused the damaged views and the single SPEF"

@@ -115,6 +115,100 @@ if {$failures == 0} {
     $core_strap_layer [join [lsort -unique $obstruction_layers] " "]]
 }
 
+# antenna figures
+# the abstract is read into the database and written out again, so the figures checked are those that the
+# chip's antenna check gets, and they must equal the gate and diffusion areas on each port's net in the layout
+set cell_figures [dict create]
+foreach lef $cell_lefs {
+  set channel [open $lef]
+  set macro {}
+  set pin {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*MACRO (\S+)} $line -> macro]} {
+      dict set cell_figures $macro class {}
+    } elseif {[regexp {^\s*CLASS (.*) ;} $line -> class] && $pin eq {}} {
+      dict set cell_figures $macro class $class
+    } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      dict set cell_figures $macro $pin {direction {} gate 0.0 diffusion 0.0}
+    } elseif {$pin ne {} && [regexp {^\s*DIRECTION (\S+) ;} $line -> direction]} {
+      dict set cell_figures $macro $pin direction $direction
+    } elseif {$pin ne {} && [regexp {^\s*ANTENNA(GATE|DIFF)AREA (\S+)} $line -> kind area]} {
+      set key [expr {$kind eq "GATE" ? "gate" : "diffusion"}]
+      dict set cell_figures $macro $pin $key [expr {[dict get $cell_figures $macro $pin $key] + $area}]
+    } elseif {$pin ne {} && [regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin {}
+    }
+  }
+  close $channel
+}
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $lef_file
+read_def $flow_dir/final.def
+set readback_file $handoff_dir/work/abstract_readback.lef
+file mkdir [file dirname $readback_file]
+odb::write_lef [[ord::get_db] findLib [file rootname [file tail $lef_file]]] $readback_file
+
+set read_figures [dict create]
+set channel [open $readback_file]
+set in_macro 0
+set pin {}
+while {[gets $channel line] >= 0} {
+  if {[regexp "^\\s*MACRO $design\\s*$" $line]} {
+    set in_macro 1
+  } elseif {$in_macro && [regexp {^\s*PIN (\S+)} $line -> pin]} {
+    dict set read_figures $pin {}
+  } elseif {$pin ne {} && [regexp {^\s*ANTENNA(GATE|DIFF)AREA (\S+)} $line -> kind area]} {
+    dict set read_figures $pin [expr {$kind eq "GATE" ? "gate" : "diffusion"}] $area
+  } elseif {$pin ne {} && [regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin} {
+    set pin {}
+  }
+}
+close $channel
+
+set block [ord::get_db_block]
+set antenna_failures $failures
+set gate_pins 0
+set diffusion_pins 0
+foreach port $def_ports {
+  set figures [expr {[dict exists $read_figures $port] ? [dict get $read_figures $port] : {}}]
+  if {$port in $supply_ports} {
+    if {[dict size $figures] > 0} {
+      fail "supply PIN $port has antenna figures $figures"
+    }
+    continue
+  }
+  if {[dict size $figures] == 0} {
+    fail "PIN $port has no antenna figure as read back from $lef_file"
+    continue
+  }
+  set expected [dict create gate 0.0 diffusion 0.0]
+  foreach cell_pin [[[$block findBTerm $port] getNet] getITerms] {
+    set macro [[[$cell_pin getInst] getMaster] getName]
+    set cell [dict get $cell_figures $macro [[$cell_pin getMTerm] getName]]
+    dict set expected gate [expr {[dict get $expected gate] + [dict get $cell gate]}]
+    if {[dict get $cell direction] in {OUTPUT INOUT} || [dict get $cell_figures $macro class] eq "CORE ANTENNACELL"} {
+      dict set expected diffusion [expr {[dict get $expected diffusion] + [dict get $cell diffusion]}]
+    }
+  }
+  foreach kind {gate diffusion} {
+    set read [expr {[dict exists $figures $kind] ? [dict get $figures $kind] : 0.0}]
+    if {abs($read - [dict get $expected $kind]) > 0.0001} {
+      fail [format "PIN %s %s area %.4f um2 as read back, %.4f um2 on its net in the layout" $port $kind $read \
+        [dict get $expected $kind]]
+    }
+  }
+  incr gate_pins [dict exists $figures gate]
+  incr diffusion_pins [dict exists $figures diffusion]
+}
+if {$failures == $antenna_failures} {
+  puts [format "handoff: %s reads back with the layout's antenna figures on every signal pin (%d gate, %d diffusion areas), %s" \
+    [file tail $lef_file] $gate_pins $diffusion_pins "none on [join $supply_ports /]"]
+}
+
 # timing views
 set lib_files {}
 foreach mode $modes {
@@ -181,6 +275,76 @@ foreach lib_file $lib_files {
   }
   puts [format "handoff: %s reads back, %d ports, %d outputs, %d with a clock-to-output arc" \
     [file tail $lib_file] [llength $lib_ports] [llength $outputs] [llength [lsort -unique $clocked]]]
+}
+
+# parasitics
+# nets with a driver and no load carry no wire, so the extraction leaves them out
+set capacitances [dict create]
+foreach corner $corners {
+  set spef_file $handoff_dir/${design}_$corner.spef
+  if {![file exists $spef_file]} {
+    fail "no parasitics $spef_file"
+    continue
+  }
+  if {[catch {read_spef -name $corner $spef_file} message]} {
+    fail "$spef_file does not read: $message"
+    continue
+  }
+  with_output_to_variable annotation [list report_parasitic_annotation -name $corner -report_unannotated]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "no annotation report for $spef_file"
+    continue
+  }
+  set loaded {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^\s+(\S+/\S+)\s*$} $line -> pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      if {$net eq ""} {
+        continue
+      }
+      if {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend loaded $pin_name
+      }
+    }
+  }
+  if {[llength $loaded] > 0 || $partial > 0} {
+    fail "$spef_file leaves [llength $loaded] loaded drivers and $partial partly unannotated: [lrange $loaded 0 9]"
+    continue
+  }
+
+  set channel [open $spef_file]
+  set unit {}
+  set nets 0
+  set total 0.0
+  while {[gets $channel line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set total [expr {$total + [lindex $line 2]}]
+      incr nets
+    } elseif {[regexp {^\*C_UNIT (\S+) (PF|FF)} $line -> value name]} {
+      set unit [expr {$value * ($name eq "PF" ? 1.0 : 0.001)}]
+    }
+  }
+  close $channel
+  if {$unit eq ""} {
+    fail "$spef_file has no *C_UNIT in PF or FF"
+    continue
+  }
+  set total [expr {$total * $unit}]
+  dict set capacitances $corner $total
+  puts [format "handoff: %s reads back, %d nets, %.3f pF in all (unit %g pF), %d unloaded drivers without parasitics" \
+    [file tail $spef_file] $nets $total $unit $unannotated]
+}
+
+# wire capacitance by corner
+if {[dict size $capacitances] == [llength $corners]} {
+  set ordered [lsort -real [dict values $capacitances]]
+  if {[dict values $capacitances] ne [lreverse $ordered] || [llength [lsort -unique $ordered]] < [llength $ordered]} {
+    set totals [dict map {corner total} $capacitances {format %.3f $total}]
+    fail "wire capacitance does not fall from the slow to the fast corner: $totals pF"
+  }
+} else {
+  fail "wire capacitance of [dict size $capacitances] of [llength $corners] corners, no comparison"
 }
 
 if {$failures > 0} {

@@ -8,24 +8,90 @@ revised for the second design review.
 Views
 -----
 
-================== ===============================================================
-View               Content
-================== ===============================================================
-GDS                the block with the kit's cells and SRAMs, top cell ``srch``
-LEF                abstract: size, pins, routing obstructions, supply pins
-Liberty            timing views at the slow, typical and fast corners
-netlist            the final Verilog netlist, with scan
-SPEF               extracted parasitics of the final layout
-SDC                the constraints of the ``func`` and ``shift`` modes
-================== ===============================================================
+``make handoff`` builds the views from the final layout into ``build/handoff/``. Corner
+names are those of the kit's libraries, and a dash means that the view holds for every
+corner or mode.
 
-``make handoff`` builds them from the final layout into ``build/handoff/`` and checks
-them: the LEF's size equals the die and every port is a pin, and each Liberty view
-reads back with every port and a clock-to-output arc on every output. The Liberty views
-model the ``func`` mode only, and all three corners take the one extracted SPEF of the
-layout, so the typical and fast views carry the slow corner's wire RC. The mode SDCs
-take their port budgets from the sign-off command's helper (``at_mean_arrival``), which
-ties each budget to the mean clock arrival at the block's registers.
+================================== ======= ===== ===============================================
+File                               Corner  Mode  Source
+================================== ======= ===== ===============================================
+``srch.gds``                       \-      \-    final layout with the kit's cells and SRAMs,
+                                                 top cell ``srch``
+``srch.lef``                       \-      \-    abstract of the final layout: size, pins with
+                                                 antenna figures, obstructions, supply pins
+``srch.v``                         \-      \-    final netlist with scan, without fill cells
+``srch_fill.v``                    \-      \-    final netlist with fill cells, for LVS at the top
+``srch_slow_1p08V_125C.spef``      slow    \-    extraction of the final layout, capacitance
+                                                 x 1.12
+``srch_typ_1p20V_25C.spef``        typical \-    extraction of the final layout
+``srch_fast_1p32V_m40C.spef``      fast    \-    extraction of the final layout, capacitance
+                                                 x 0.88
+``srch_func_slow_1p08V_125C.lib``  slow    func  final ``func`` SDC, slow SPEF
+``srch_func_typ_1p20V_25C.lib``    typical func  final ``func`` SDC, typical SPEF
+``srch_func_fast_1p32V_m40C.lib``  fast    func  final ``func`` SDC, fast SPEF
+``srch_shift_slow_1p08V_125C.lib`` slow    shift final ``shift`` SDC, slow SPEF
+``srch_shift_typ_1p20V_25C.lib``   typical shift final ``shift`` SDC, typical SPEF
+``srch_shift_fast_1p32V_m40C.lib`` fast    shift final ``shift`` SDC, fast SPEF
+``func.sdc``, ``shift.sdc``,       \-      both  the committed constraints of each mode
+``environment.sdc``
+``stage_report.rpt``               slow    func  energy path stages on the slow SPEF
+``fanout_report.rpt``              \-      \-    broadcast fanout of the final DEF
+================================== ======= ===== ===============================================
+
+Every corner's SPEF is extracted from the final database with the kit's nominal OpenRCX
+rules (``IHP_rcx_patterns.rules``) and the cut resistances of the kit's technology LEF
+(22 ohm per contact, 20 ohm per Via1 to Via4, 4 ohm per TopVia1, 2.2 ohm per TopVia2). The
+slow and fast SPEFs scale every capacitance through their ``*C_UNIT``, as the sign-off
+command's parasitics do, and resistance is nominal at every corner. The kit's minimum and
+maximum OpenRCX rule files are not used, because sign-off does not use them. The flow's
+own ``final.spef`` is extracted with the flow's lower via resistances and is not handed
+over.
+
+Each Liberty view is written in a timer session of its own from its corner's libraries
+and SPEF and its mode's final SDC. The fast views take the SRAMs' -55 C libraries. The
+final ``func`` SDC is the one that the flow's final stage writes: ``func.sdc`` with the
+port budgets tied to a reference register and the clock propagated. The hand-off writes
+the final ``shift`` SDC in the same way from ``shift.sdc``, in a session with both corners
+loaded and the tree built, and gives the same file as the final stage when it is run on
+``func.sdc``. The views leave the port drivers of ``environment.sdc`` out, because the SDC
+names the slow library's buffer and a view would add its delay at every corner, so the
+chip's own SDC must set the drivers. The committed mode SDCs take their port budgets from
+the sign-off command's helper (``at_mean_arrival``), which ties each budget to the mean
+clock arrival at the block's registers.
+
+The sessions that wrote the views report these worst slacks, with 5% derates and the
+uncertainties of the mode.
+
+======= ======= ========== =========
+Mode    Corner  Setup (ns) Hold (ns)
+======= ======= ========== =========
+func    slow    +0.655     +0.282
+func    typical +2.110     +0.139
+func    fast    +2.686     +0.063
+shift   slow    +32.685    +0.282
+shift   typical +35.452    +0.139
+shift   fast    +37.049    +0.063
+======= ======= ========== =========
+
+The worst hold path is the same in both modes, from ``scan_in[9]`` into the scan input of
+a profile read register. Hold is 0.01 to 0.07 ns below the sign-off command's figures for
+the same layout, and setup differs by less than 0.03 ns in the ``func`` mode. Sign-off
+extracts with its own tool, which gives 3.6% less wire capacitance, and ties the port
+budgets to a reference register that it chooses in its own session.
+
+``make handoff`` checks the views before it ends:
+
+- The LEF's size equals the die, and every port is a pin on its layer.
+- Read back into OpenDB, every signal pin of the LEF carries an antenna figure, equal to
+  the gate and diffusion areas on its net in the layout, and the supply pins carry none.
+- Each of the six Liberty views reads back with every port and a clock-to-output arc on
+  every output.
+- Each SPEF reads back with every net that has a load annotated, and the total wire
+  capacitance falls from the slow to the typical to the fast corner.
+
+``make check-handoff-case`` shows the antenna, Liberty and SPEF checks refusing damaged
+copies of the views. The stage and fanout reports fail the target when the energy path's
+spread or a broadcast register's fanout exceeds its limit.
 
 Outline and pins
 ----------------
@@ -59,9 +125,11 @@ may use up to 3.0 ns of the period to deliver ``s_fe_*`` and the DSP up to 4.1 n
 clock edge. All outputs come from registers, and hold is met with zero input and output
 delay. In the ``shift`` mode every port has 10 ns on each side of the 50 ns period.
 
-Each input drives one buffer at its pin. The abstract LEF carries no antenna figures for
-the block's pins, so the chip must protect the nets that it routes to the block's inputs
-itself, for example with an antenna diode beside each input pin.
+Each input drives one buffer at its pin. The abstract gives each input pin the gate area
+on its net (0.18 to 1.45 um2) and each output pin the diffusion area of its driver
+(0.71 um2), taken from the cells' LEF, so the chip's antenna check can judge the nets
+that it routes to the block. ``scan_mode`` also carries the diffusion area (2.02 um2) of
+the antenna diode on its net.
 
 Reset and start-up
 ------------------

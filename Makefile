@@ -218,14 +218,14 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef)
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v) $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC)))
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
 HANDOFF_REPORTS := $(HANDOFF_DIR)/stage_report.rpt $(HANDOFF_DIR)/fanout_report.rpt
 HANDOFF_STAGE_SPEF := $(HANDOFF_DIR)/$(DESIGN)_slow_1p08V_125C.spef
 RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export HANDOFF_DIR HANDOFF_MODES HANDOFF_CORNERS
 
-$(HANDOFF_DIR)/copies.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(SDC) FORCE
+$(HANDOFF_DIR)/copies.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v FORCE
 	$(call checksums,cp)
 
 $(HANDOFF_DIR)/abstract.sha256: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl flow/settings.tcl FORCE
@@ -255,8 +255,12 @@ $(HANDOFF_DIR)/check.sha256: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.def $(GDS_LEFS) 
 $(addprefix $(HANDOFF_DIR)/$(DESIGN).,gds v): $(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_DIR)/copies.sha256
 	cp $(FLOW_DIR)/final.$* $@
 
-$(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC))): $(HANDOFF_DIR)/%.sdc: $(HANDOFF_DIR)/copies.sha256
-	cp constraints/$*.sdc $@
+# the mode SDCs as the final stage resolves them, so that they need no helper of the sign-off command
+$(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FLOW_DIR)/final.sdc
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(HANDOFF_DIR)/work/final_shift.sdc
+	cp $< $@
 
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_fill.v &: $(HANDOFF_DIR)/abstract.sha256
 	$(call PNR_STAGE,$(HANDOFF_DIR)/abstract.log,flow/handoff_abstract.tcl)

@@ -32,8 +32,8 @@ File                               Corner  Mode  Source
 ``srch_shift_slow_1p08V_125C.lib`` slow    shift final ``shift`` SDC, slow SPEF
 ``srch_shift_typ_1p20V_25C.lib``   typical shift final ``shift`` SDC, typical SPEF
 ``srch_shift_fast_1p32V_m40C.lib`` fast    shift final ``shift`` SDC, fast SPEF
-``func.sdc``, ``shift.sdc``,       \-      both  the committed constraints of each mode
-``environment.sdc``
+``srch_func.sdc``                  \-      func  final ``func`` SDC
+``srch_shift.sdc``                 \-      shift final ``shift`` SDC
 ``stage_report.rpt``               slow    func  energy path stages on the slow SPEF
 ``fanout_report.rpt``              \-      \-    broadcast fanout of the final DEF
 ================================== ======= ===== ===============================================
@@ -57,7 +57,8 @@ loaded and the tree built, and gives the same file as the final stage when it is
 names the slow library's buffer and a view would add its delay at every corner, so the
 chip's own SDC must set the drivers. The committed mode SDCs take their port budgets from
 the sign-off command's helper (``at_mean_arrival``), which ties each budget to the mean
-clock arrival at the block's registers.
+clock arrival at the block's registers. The handed-over SDCs are the final ones, in which
+the helper's result stands as a reference register's clock pin, so they need no helper.
 
 The sessions that wrote the views report these worst slacks, with 5% derates and the
 uncertainties of the mode.

@@ -7,6 +7,30 @@ read_db $flow_dir/final.odb
 set block [ord::get_db_block]
 write_abstract_lef -bloat_occupied_layers $lef_file.raw
 
+# antenna figures of the cells' pins, from their LEF text: gate and diffusion areas summed over the layers
+set cell_antennas [dict create]
+foreach lef $cell_lefs {
+  set channel [open $lef]
+  set macro {}
+  set pin {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*MACRO (\S+)} $line -> macro]} {
+      set pin {}
+    } elseif {$macro ne {} && [regexp {^\s*PIN (\S+)} $line -> pin]} {
+      dict set cell_antennas $macro/$pin {gate 0.0 diffusion 0.0}
+    } elseif {$pin ne {} && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind area]} {
+      set key [expr {$kind eq "GATE" ? "gate" : "diffusion"}]
+      dict set cell_antennas $macro/$pin $key [expr {[dict get $cell_antennas $macro/$pin $key] + $area}]
+    } elseif {$pin ne {} && [regexp {^\s*END (\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin {}
+    }
+  }
+  close $channel
+}
+if {[dict size $cell_antennas] == 0} {
+  error "abstract: no pins read from $cell_lefs"
+}
+
 # antenna figures of the signal pins
 # gate area of every cell pin on the port's net, diffusion area of its drivers and of the antenna diodes on it
 set gate_areas [dict create]
@@ -19,15 +43,14 @@ foreach port [$block getBTerms] {
   set diffusion 0.0
   foreach cell_pin [[$port getNet] getITerms] {
     set master_pin [$cell_pin getMTerm]
-    if {[$master_pin hasDefaultAntennaModel]} {
-      foreach entry [[$master_pin getDefaultAntennaModel] getGateArea] {
-        set gate [expr {$gate + [lindex $entry 0]}]
-      }
+    set master [$master_pin getMaster]
+    set key [$master getName]/[$master_pin getName]
+    if {![dict exists $cell_antennas $key]} {
+      error "abstract: $key is in no cell LEF"
     }
-    if {[$master_pin getIoType] in {OUTPUT INOUT} || [[$master_pin getMaster] getType] eq "CORE_ANTENNACELL"} {
-      foreach entry [$master_pin getDiffArea] {
-        set diffusion [expr {$diffusion + [lindex $entry 0]}]
-      }
+    set gate [expr {$gate + [dict get $cell_antennas $key gate]}]
+    if {[$master_pin getIoType] in {OUTPUT INOUT} || [$master getType] eq "CORE_ANTENNACELL"} {
+      set diffusion [expr {$diffusion + [dict get $cell_antennas $key diffusion]}]
     }
   }
   if {$gate > 0} {

@@ -94,6 +94,37 @@ budgets to a reference register that it chooses in its own session.
 copies of the views. The stage and fanout reports fail the target when the energy path's
 spread or a broadcast register's fanout exceeds its limit.
 
+Duties of the chip
+------------------
+
+The block relies on the chip for the following. Each is described in its own section
+below or in the interface document.
+
+============================ ================================================================
+Duty                         What the chip must do
+============================ ================================================================
+clock balancing              build its tree for ``clk_core`` to the block's insertion delay
+                             (mean 1.38 ns at the slow corner, 0.87 ns typical, 0.59 ns fast),
+                             so that the front end and the finger blocks meet the port budgets
+reset                        hold ``rst_n`` low for at least two edges of a running clock
+null packet                  send a null packet (type 0, one word with TLAST) first on the
+                             front-end stream after every reset, or at the start of every wake
+restart bit                  set the restart bit of a timing entry whenever a cell's window
+                             moves against its timing (interface document, front-end
+                             packets), since the block cannot see such a move
+first-record flag            let the DSP drop an open packet when a record with the
+                             first-record flag arrives
+antenna protection           run its antenna check with the abstract's gate and diffusion
+                             areas and protect the nets that it routes to the block's pins
+port drivers                 set the drivers of the block's inputs in its own SDC, because the
+                             Liberty views leave them out
+TopMetal2 and supply         keep TopMetal2 for its own grid and join the block's TopMetal1
+                             supply straps from it; the block draws nothing on TopMetal2
+fill and density             place metal and active fill over the block and check density with
+                             the block in place, because the block carries filler cells only
+                             and its density was not checked
+============================ ================================================================
+
 Outline and pins
 ----------------
 

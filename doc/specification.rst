@@ -199,6 +199,16 @@ with the 5% derate, so this is the tightest register path of the block. Their in
 need up to 1.4 ns of hold at the slow corner. The bit masks are tied high, the BIST pins
 low and A_DLY high. In ``scan_mode`` every memory enable is held low.
 
+Each wrapper drives the read enable (A_REN) as the complement of the write enable, because
+a write with A_REN high costs the energy of a read as well. A write must never drive the
+read data: while the macro writes, A_DOUT keeps the last word read. With A_REN high the
+macro would pass the written word through to A_DOUT. Nothing in the block uses the read
+data of a write cycle, since the snapshot read registers load only after a read and the
+profile read registers are refreshed by a read before each use, so a write-through is
+not seen at the ports. The testbench therefore simulates both macros with its own model,
+which behaves as the kit's model for the pins that the block uses and reports every write
+with A_REN high as an error.
+
 Clocking, reset and test
 ------------------------
 

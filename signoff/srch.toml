@@ -16,9 +16,11 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/srch_sram_macros.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/srch_sram_macros.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -195,8 +195,8 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 ci: function place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages check-stages-case \
-  check-scan check-scan-case check-reset check-reset-case check-insertion-case check-gating check-gating-case \
-  equivalence early
+  check-scan check-scan-case check-reset check-reset-case check-sram-case check-insertion-case check-gating \
+  check-gating-case equivalence early
 	@echo "ci: every step passed"
 
 # the whole sign-off on the final layout, then the own checks on the same layout; a failing sign-off still

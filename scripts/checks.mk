@@ -7,7 +7,7 @@ SCAN_ORDER ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_DIR ?= $(FLOW_DIR)/checks
 
 .PHONY: check-stages check-stages-case check-insertion check-insertion-case check-scan check-scan-case \
-  check-scan-order-case check-reset check-reset-case check-gating check-gating-case
+  check-scan-order-case check-reset check-reset-case check-sram-case check-gating check-gating-case
 
 # energy path stages
 check-stages: $(CHECK_DEF)
@@ -73,6 +73,14 @@ check-reset-case:
 	grep -m 3 "m_dsp_tlast x" $(RESET_CASE_DIR)/reset_check.log
 	grep -q "a control output is unknown" $(RESET_CASE_DIR)/rtl.log
 	@echo "check-reset-case: the simulation found the unknown output"
+
+# the case is a copy of the RTL whose profile SRAM wrapper holds A_REN high, so that every profile write drives the
+# read data, which the bench's macro model must report
+SRAM_CASE_DIR = $(CHECK_DIR)/sram_case
+check-sram-case:
+	! SIM_RUN="$(SIM_RUN)" tests/cases/sram_read_through_write.sh $(SRAM_CASE_DIR)
+	grep -m 3 "drives the read data" $(SRAM_CASE_DIR)/bench.log
+	@echo "check-sram-case: the macro model refused the write-through"
 
 # clock gating of every flop
 check-gating: $(CHECK_DEF)

@@ -40,6 +40,7 @@ Records:
 - First clock tree and routing
 - First whole sign-off run
 - RTL revision for the second design review
+- SRAM read hold in the bench
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the

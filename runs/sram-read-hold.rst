@@ -24,7 +24,7 @@ word through on a write with A_REN high as the kit's model does, and raises an e
 every such write.
 
 ========================== ============================ ============================
-Item                       e244e34, kit's model          48e60eb, project's model
+Item                       e244e34, kit's model          50ef68c, project's model
 ========================== ============================ ============================
 bench, 11 runs             pass, 11.2 s of simulation    pass, 11.9 s
 coverage                   lines 590 of 590, branches    the same

@@ -162,8 +162,8 @@ check-outline-case: $(FLOW_DIR)/3_place.def
 	grep -q "flow's core setting" $(FLOW_DIR)/check_outline_case.log
 	@echo "check-outline-case: the check refused the wider outline"
 
-check-fanout: $(FLOW_DIR)/3_place.def
-	LAYOUT_DEF=$(FLOW_DIR)/3_place.def $(PNR) scripts/fanout_report.tcl
+check-fanout: $(CHECK_DEF)
+	LAYOUT_DEF=$(CHECK_DEF) $(PNR) scripts/fanout_report.tcl
 
 # the globally placed design, before cloning, is the report's bad input
 check-fanout-case: $(FLOW_DIR)/3_place.def
@@ -204,7 +204,7 @@ ci: function place check-floorplan check-floorplan-case check-outline-case check
 FINAL_CHECKS := CHECK_DEF=$(FLOW_DIR)/final.def CHECK_NETLIST=$(FLOW_DIR)/final.v CHECK_SPEF=$(FLOW_DIR)/final.spef
 
 own-checks: $(FLOW_DIR)/final.def
-	$(MAKE) --no-print-directory check-stages check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory check-stages check-fanout check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png

@@ -1,9 +1,9 @@
 Herford-SRCH integration notes
 ==============================
 
-``srch`` is delivered as a hard block for a flat placement in the chip. The figures
-below are from the latest whole sign-off run recorded in the runs table, on the RTL
-revised for the second design review.
+``srch`` is delivered as a hard block for a flat placement in the chip. This is release
+1.0, commit e7c1431, and the figures below are from its release build (the release
+record in ``runs/``).
 
 Views
 -----

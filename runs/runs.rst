@@ -26,6 +26,7 @@ make signoff, working tree  a48fde7 sign-off     0.00      0.00   0.073  0      
 sign-off with record        388cdd9 sign-off     0.00      0.00   0.073  0         0        62%   744,780
 make signoff, clean clone   f032adc sign-off     0.00      0.00   0.073  0         0        62%   744,780
 make signoff, clean clone   67b8216 sign-off     0.00      0.00   0.073  0         0        62%   744,780
+release 1.0, clean clone    e7c1431 sign-off     0.00      0.00   0.073  0         0        62%   744,780
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -43,6 +44,7 @@ Records:
 - RTL revision for the second design review
 - SRAM read hold in the bench
 - Closure on the frozen outline
+- Release 1.0
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the

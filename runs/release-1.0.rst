@@ -130,9 +130,10 @@ of ``make signoff``:
   deck with the diode credit counted only for a diode on the gate's own net), in
   KLayout: 0 markers, in 17 minutes.
 - The sign-off command's DRC check with the extra rules switched on, from a scratch copy
-  of the configuration: started on the same GDS copy, and not finished when this record
-  was written. Its last result, on the same final DEF (the GDS of commit f032adc's clean
-  build), was 0 markers from 862 rules in 56 minutes (record of the RTL revision).
+  of the configuration (``--only drc``): ``PASS  drc  3 of 3 items passed, 7147 s``, 862
+  KLayout rules and 0 markers, in 119 minutes, most of them on one core. It is the
+  same result as the first such run, on the same final DEF (record of the RTL
+  revision).
 
 CI (``.ci/run`` on a clean clone with an empty home) passed on the release commit in 19
 minutes. The commits after it change only the records and the documents.

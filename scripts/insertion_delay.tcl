@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/location.tcl
 source flow/broadcast.tcl
+source flow/clock_arrival.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -9,6 +10,9 @@ foreach lef $cell_lefs {
 source flow/read_kit.tcl
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
 
 # a clock that reaches its sinks through no buffer or inverter has no tree yet
 set clock_port [$block findBTerm clk_core]
@@ -40,7 +44,12 @@ set insertion_limit 2.7
 set flops {}
 set memories {}
 set untimed {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match $spare_pattern [get_full_name [get_property $pin instance]]]} {
+    incr spares
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend untimed [get_full_name $pin]
@@ -72,6 +81,7 @@ foreach memory [lsort -index 0 $memories] {
   lassign $memory name arrival
   puts [format "%-44s %6d %10.3f %10.3f" $name 1 $arrival $arrival]
 }
+puts [format "%-44s %6d %10s %10s" "spare flops ($spare_pattern), left out" $spares - -]
 puts ""
 puts [format "max %.3f ns, min %.3f ns, skew %.3f ns, limit %.1f ns" $latest $earliest [expr {$latest - $earliest}] \
   $insertion_limit]

@@ -82,15 +82,17 @@ check-sram-case:
 	grep -m 3 "drives the read data" $(SRAM_CASE_DIR)/bench.log
 	@echo "check-sram-case: the macro model refused the write-through"
 
-# clock gating of every flop
+# clock gating of every flop; GATING_LAYOUT=eco judges a layout after the clock gate ECO, whose three new gates
+# take registers that release 1.0 lists on the free clock
+GATING_LAYOUT ?= base
 check-gating: $(CHECK_DEF)
-	LAYOUT_DEF=$(CHECK_DEF) $(PNR) scripts/clock_gating.tcl
+	GATING_LAYOUT=$(GATING_LAYOUT) LAYOUT_DEF=$(CHECK_DEF) $(PNR) scripts/clock_gating.tcl
 
 # the case moves the cell peak registers off their clock gate onto the clock port's net
 check-gating-case: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	! LAYOUT_DEF=$(CHECK_DEF) CHECK_CASE=tests/cases/gating_free_clock.tcl $(PNR) scripts/clock_gating.tcl \
-	  > $(CHECK_DIR)/clock_gating_case.log
+	! GATING_LAYOUT=$(GATING_LAYOUT) LAYOUT_DEF=$(CHECK_DEF) CHECK_CASE=tests/cases/gating_free_clock.tcl \
+	  $(PNR) scripts/clock_gating.tcl > $(CHECK_DIR)/clock_gating_case.log
 	grep "u_energy.peak_p_q is on the free clock with no reason listed" $(CHECK_DIR)/clock_gating_case.log
 	grep -q "^clock_gating: FAIL" $(CHECK_DIR)/clock_gating_case.log
 	@echo "check-gating-case: the check refused the registers moved off their gate"

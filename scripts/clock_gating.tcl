@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/broadcast.tcl
+source flow/clock_arrival.tcl
 
 set clock_port_name clk_core
 set clock_gate_cell sg13g2_slgcp_1
@@ -31,15 +32,25 @@ set ungated_reasons {
     u_seq.symbol_q u_seq.last_q u_codegen.busy_q u_corr_array.head_valid_q u_corr_array.restart_q
     u_dsp_tx.tvalid_q u_dsp_tx.first_q u_rank.report_q
   }
-  {not gated in the RTL, though it loads only on cell list words} {
-    u_parser.named_q
-  }
-  {not gated in the RTL, though it loads only on a wake start, an insertion or a pop} {
-    u_rank.valid_q
-  }
-  {not gated in the RTL, though it steps only once in four samples} {
-    u_capture.word_q
-  }
+}
+
+# layout judged, base (release 1.0) or eco
+# The clock gate ECO moves these three registers behind gates of their own, so their rows hold for the base
+# layout alone. A listed row that matches no register fails.
+set gating_layout base
+if {[info exists ::env(GATING_LAYOUT)]} {
+  set gating_layout $::env(GATING_LAYOUT)
+}
+if {$gating_layout ni {base eco}} {
+  puts "clock_gating: GATING_LAYOUT is '$gating_layout', base or eco expected"
+  puts "clock_gating: FAIL"
+  exit 1
+}
+if {$gating_layout eq "base"} {
+  lappend ungated_reasons \
+    {not gated in the RTL, though it loads only on cell list words} {u_parser.named_q} \
+    {not gated in the RTL, though it loads only on a wake start, an insertion or a pop} {u_rank.valid_q} \
+    {not gated in the RTL, though it steps only once in four samples} {u_capture.word_q}
 }
 
 read_lef $tech_lef
@@ -123,6 +134,7 @@ if {[dict size $gates] == 0} {
 set flops 0
 set latches 0
 set gated 0
+set spares 0
 set free_groups [dict create]
 set memories {}
 set level_sensitive [lmap cell [all_registers -cells -level_sensitive] {get_full_name $cell}]
@@ -130,6 +142,10 @@ foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set name [$inst getName]
+  if {[string match $spare_pattern $name]} {
+    incr spares
+    continue
+  }
   lassign [net_source [$iterm getNet]] kind source inverters
   if {$kind eq "cell" && [dict exists $gates $source]} {
     set clock "gate $source"
@@ -217,13 +233,15 @@ foreach {text patterns} $ungated_reasons {
 
 set free [expr {$registers - $gated}]
 set share [expr {$registers ? 100.0 * $gated / $registers : 0.0}]
-puts "clock gating of $clock_port_name in [file tail $::env(LAYOUT_DEF)], through buffers and inverters"
+puts "clock gating of $clock_port_name in [file tail $::env(LAYOUT_DEF)] ($gating_layout layout), through buffers and\
+  inverters"
 puts ""
 puts [format "%-34s %6d" "flops" $flops]
 puts [format "%-34s %6d" "latches" $latches]
 puts [format "%-34s %6d  %.2f%%" "behind a clock gate" $gated $share]
 puts [format "%-34s %6d  %.2f%%" "on the free clock" $free [expr {100.0 - $share}]]
 puts [format "%-34s %6d  test enable $scan_enable_port" "clock gates ($clock_gate_cell)" [dict size $gates]]
+puts [format "%-34s %6d" "spare flops ($spare_pattern), left out" $spares]
 puts ""
 puts [format "%-44s %6s  %s" "register on the free clock" flops reason]
 foreach row [lsort -index 0 $rows] {

@@ -7,7 +7,7 @@ SCAN_ORDER ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_DIR ?= $(FLOW_DIR)/checks
 
 .PHONY: check-stages check-stages-case check-insertion check-insertion-case check-scan check-scan-case \
-  check-scan-order-case check-reset check-reset-case check-sram-case check-gating check-gating-case
+  check-scan-order-case check-reset check-reset-case check-sram-case check-gating check-gating-case check-spare-case
 
 # energy path stages
 check-stages: $(CHECK_DEF)
@@ -96,3 +96,25 @@ check-gating-case: $(CHECK_DEF)
 	grep "u_energy.peak_p_q is on the free clock with no reason listed" $(CHECK_DIR)/clock_gating_case.log
 	grep -q "^clock_gating: FAIL" $(CHECK_DIR)/clock_gating_case.log
 	@echo "check-gating-case: the check refused the registers moved off their gate"
+
+# the case adds a scan flop outside the spare pattern with its clock, data and reset tied low, which the gating and
+# insertion checks and the flow's clock arrival procedures must refuse. The last two need a clock tree, so the case
+# runs on the final layout.
+SPARE_CASE_DEF ?= $(FLOW_DIR)/final.def
+SPARE_CASE_SPEF ?= $(FLOW_DIR)/final.spef
+SPARE_CASE_DIR = $(CHECK_DIR)/spare_case
+SPARE_CASE = LAYOUT_DEF=$(SPARE_CASE_DEF) CHECK_CASE=tests/cases/tied_clock_flop.tcl
+check-spare-case: $(SPARE_CASE_DEF)
+	@mkdir -p $(SPARE_CASE_DIR)
+	! GATING_LAYOUT=$(GATING_LAYOUT) $(SPARE_CASE) $(PNR) scripts/clock_gating.tcl \
+	  > $(SPARE_CASE_DIR)/clock_gating.log
+	grep -x "FAIL case_tied_dff/CLK is clocked from cell case_tied_tielo" $(SPARE_CASE_DIR)/clock_gating.log
+	grep -q "^clock_gating: FAIL" $(SPARE_CASE_DIR)/clock_gating.log
+	! LAYOUT_SPEF=$(SPARE_CASE_SPEF) $(SPARE_CASE) $(PNR) scripts/insertion_delay.tcl \
+	  > $(SPARE_CASE_DIR)/insertion_delay.log
+	grep -x "1 clock pins have no arrival, first case_tied_dff/CLK" $(SPARE_CASE_DIR)/insertion_delay.log
+	grep -q "^insertion_delay: FAIL" $(SPARE_CASE_DIR)/insertion_delay.log
+	! LAYOUT_SPEF=$(SPARE_CASE_SPEF) INSERTION_REPORT=$(SPARE_CASE_DIR)/insertion.rpt $(SPARE_CASE) \
+	  $(PNR) tests/cases/clock_arrival_driver.tcl > $(SPARE_CASE_DIR)/clock_arrival.log
+	grep "no clock arrival at case_tied_dff/CLK in corner slow" $(SPARE_CASE_DIR)/clock_arrival.log
+	@echo "check-spare-case: the checks and the clock arrival procedures refused the tied flop"

@@ -1,7 +1,9 @@
 THREADS ?= 4
 
 SYNTH = gatesyn
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+# synthesis and layout results depend on the thread count, and release 1.0 was built at eight
+BUILD_THREADS := 8
+PNR = laypnr -threads $(BUILD_THREADS) -no_splash -exit
 EQUIV = eqcheck
 SIM = poppy
 

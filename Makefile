@@ -37,7 +37,7 @@ PLACE_INPUTS := $(FLOW_DIR)/2_pdn.odb $(SDC) flow/place.tcl flow/clone.tcl flow/
   flow/scan_enable_tree.tcl flow/location.tcl flow/broadcast.tcl flow/read_kit.tcl flow/settings.tcl
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
-	$(call checksums,$(SYNTH_RUN) $(THREADS))
+	$(call checksums,$(SYNTH_RUN) $(BUILD_THREADS))
 
 $(FLOW_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call checksums,$(PNR))
@@ -52,7 +52,7 @@ $(FLOW_DIR)/image.sha256: $(FLOW_DIR)/3_place.def flow/image.tcl FORCE
 	$(call checksums,openroad)
 
 $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha256
-	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(BUILD_THREADS) $(RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	$(call PNR_STAGE,$(FLOW_DIR)/1_floorplan.log,flow/floorplan.tcl)

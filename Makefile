@@ -184,6 +184,7 @@ clean-flow:
 # sign-off and continuous integration
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 
 .PHONY: bench function ci signoff own-checks
 # the bench on the RTL, in the sign-off command's own Verilator runs
@@ -196,7 +197,7 @@ function:
 
 ci: function place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages check-stages-case \
   check-scan check-scan-case check-reset check-reset-case check-sram-case check-insertion-case check-gating \
-  check-gating-case equivalence early
+  check-gating-case equivalence early bench-eco
 	@echo "ci: every step passed"
 
 # the whole sign-off on the final layout, then the own checks on the same layout; a failing sign-off still
@@ -207,9 +208,12 @@ own-checks: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory check-stages check-fanout check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+# release 1.0's layout and the engineering change on it each have a configuration of their own
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN); status=$$?; \
-	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)-eco || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-eco || status=1; exit $$status
 
 # hand-off views
 
@@ -292,9 +296,17 @@ $(HANDOFF_DIR)/fanout_report.rpt: $(HANDOFF_DIR)/reports.sha256
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
 	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
-.PHONY: handoff check-handoff-case
-.NOTPARALLEL: handoff
-handoff: $(HANDOFF_DIR)/check.log $(HANDOFF_REPORTS)
+# the views of the released layout: release 1.1, the engineering change, by default, and release 1.0 on request
+.PHONY: handoff handoff-1.0 handoff-views check-handoff-case
+handoff: eco
+	$(MAKE) --no-print-directory handoff-views FLOW_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	  $(addprefix -o ,$(ECO_OUTPUTS))
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff-views
+
+.NOTPARALLEL: handoff-views
+handoff-views: $(HANDOFF_DIR)/check.log $(HANDOFF_REPORTS)
 	@grep -h "^handoff:" $(HANDOFF_DIR)/check.log
 	@grep -h "^spread\|^stage_report:\|^fanout:" $(HANDOFF_REPORTS)
 	@grep -H "^worst slack" $(HANDOFF_DIR)/timing_*.log
@@ -319,3 +331,5 @@ check-handoff-case: $(HANDOFF_DIR)/check.log
 	  > $(HANDOFF_CASE_DIR)/one_spef.log
 	grep "FAIL wire capacitance does not fall" $(HANDOFF_CASE_DIR)/one_spef.log
 	@echo "check-handoff-case: the check refused the damaged views and the single SPEF"
+
+include eco/eco.mk

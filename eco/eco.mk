@@ -48,8 +48,8 @@ $(ECO_DIR)/cones.tcl: $(ECO_DIR)/cones.sha256
 # the final stage writes its database beside the DEF
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.def
 
-$(ECO_DIR)/eco.sha256: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(ECO_DIR)/cones.tcl $(SDC) eco/eco.tcl \
-  eco/settings.tcl flow/settings.tcl flow/clock_arrival.tcl flow/location.tcl flow/broadcast.tcl \
+$(ECO_DIR)/change.sha256: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb $(ECO_DIR)/cones.tcl $(SDC) eco/eco.tcl \
+  eco/common.tcl eco/settings.tcl flow/settings.tcl flow/clock_arrival.tcl flow/location.tcl flow/broadcast.tcl \
   flow/read_corners.tcl FORCE
 	$(call checksums,$(PNR))
 
@@ -57,17 +57,31 @@ define base_check
 test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(BASE_DEF_SHA256) || { echo "eco: $(1) is not release 1.0's layout"; exit 1; }
 endef
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.sdc &: $(ECO_DIR)/eco.sha256
+$(addprefix $(ECO_DIR)/1_change.,def odb v sdc) &: $(ECO_DIR)/change.sha256
 	@$(call base_check,$(FLOW_DIR)/final.def)
-	$(call PNR_STAGE,$(ECO_DIR)/eco.log,eco/eco.tcl)
-	@cat $(ECO_DIR)/reports/eco_summary.rpt
+	$(call PNR_STAGE,$(ECO_DIR)/change.log,eco/eco.tcl)
+	@cat $(ECO_DIR)/reports/change.rpt
 
-$(ECO_DIR)/report.sha256: $(ECO_DIR)/final.def $(SDC) eco/report.tcl eco/settings.tcl flow/settings.tcl \
-  flow/clock_arrival.tcl flow/read_corners.tcl $(RCX_RULES) $(PLATFORM_DIR)/lef/sg13g2_tech.lef FORCE
+# extraction with sign-off's rules, after the change and after its repair
+define extract_stage
+$(ECO_DIR)/$(1)_extract.sha256: $(ECO_DIR)/$(1).def $(SDC) eco/extract.tcl eco/common.tcl eco/settings.tcl \
+  flow/settings.tcl flow/clock_arrival.tcl flow/read_corners.tcl $(RCX_RULES) $(PLATFORM_DIR)/lef/sg13g2_tech.lef FORCE
+	$$(call checksums,$$(PNR))
+
+$(addprefix $(ECO_DIR)/$(1),.spef _slow.spef _fast.spef) &: $(ECO_DIR)/$(1)_extract.sha256
+	ECO_STAGE=$(1) $$(call PNR_STAGE,$(ECO_DIR)/$(1)_extract.log,eco/extract.tcl)
+endef
+$(eval $(call extract_stage,1_change))
+$(eval $(call extract_stage,final))
+
+# setup, hold and electrical repair with new cells, where the extracted change needs it
+$(ECO_DIR)/repair.sha256: $(addprefix $(ECO_DIR)/1_change,.def _slow.spef _fast.spef) $(SDC) eco/repair.tcl \
+  eco/common.tcl eco/settings.tcl flow/settings.tcl flow/clock_arrival.tcl flow/read_corners.tcl FORCE
 	$(call checksums,$(PNR))
 
-$(ECO_DIR)/final.spef $(ECO_DIR)/final_slow.spef $(ECO_DIR)/final_fast.spef &: $(ECO_DIR)/report.sha256
-	$(call PNR_STAGE,$(ECO_DIR)/report.log,eco/report.tcl)
+$(addprefix $(ECO_DIR)/final.,def odb v sdc) &: $(ECO_DIR)/repair.sha256
+	$(call PNR_STAGE,$(ECO_DIR)/repair.log,eco/repair.tcl)
+	@cat $(ECO_DIR)/reports/repair.rpt
 
 $(ECO_DIR)/gds.sha256: $(ECO_DIR)/final.def flow/stream_gds.py $(GDS_LEFS) $(GDS_CELLS) FORCE
 	$(call checksums,klayout)
@@ -95,7 +109,7 @@ bench-eco: $(ECO_RTL) $(ECO_DIR)/design.json
 eco-rtl: $(ECO_RTL) $(ECO_DIR)/design.json
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 eco: $(ECO_OUTPUTS) $(ECO_DIR)/final.png $(ECO_DIR)/design.json
-	@cat $(ECO_DIR)/reports/eco_final.rpt
+	@cat $(ECO_DIR)/reports/final_timing.rpt
 
 # own checks on the changed layout; the sub-make takes the change's outputs as they are, so that the patched RTL
 # given to it never reaches the release's own rules

@@ -3,78 +3,27 @@ source flow/clock_arrival.tcl
 source flow/location.tcl
 source flow/broadcast.tcl
 source eco/settings.tcl
+source eco/common.tcl
 source $eco_dir/cones.tcl
-set route_threads 8
-set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 read_db $flow_dir/final.odb
 source flow/read_corners.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $rc_file
+lef_cut_resistances
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $eco_dir/reports
-set summary [open $eco_dir/reports/eco_summary.rpt w]
-proc note {text} {
-  puts $::summary $text
-  flush $::summary
-  puts "eco: $text"
-}
-
-# cut resistances of the technology LEF, as sign-off takes them
-# the platform's layer settings carry a tenth of them, which flatters every path through a via
-set channel [open $tech_lef]
-set layer {}
-set cut 0
-set cut_resistances [dict create]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*LAYER (\S+)\s*$} $line -> layer]} {
-    set cut 0
-  } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-    set cut 1
-  } elseif {$cut && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
-    dict set cut_resistances $layer $ohms
-  } elseif {[regexp {^\s*END (\S+)} $line -> name] && $name eq $layer} {
-    set layer {}
-    set cut 0
-  }
-}
-close $channel
-if {[dict size $cut_resistances] == 0} {
-  error "eco: no cut resistance in $tech_lef"
-}
-dict for {layer ohms} $cut_resistances {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-}
+set summary [open $eco_dir/reports/change.rpt w]
 
 # start state
-# every cell of release 1.0 stays where it is, with its size, and the legalizer places only the new cells
 remove_fillers
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  dict set start_status [$inst getName] [list [$inst getPlacementStatus] {*}[$inst getLocation] \
-    [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-
-# the pins of every net, to find the nets whose wires must go before detailed routing
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  lsort $pins
-}
-set start_pins [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_pins [$net getName] [net_pins $net]
-  }
-}
+hold_cells
+record_pins
 
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
@@ -468,23 +417,6 @@ dict set added spare $spares
 note "spares: [llength $spares] cells in [llength $centres] clusters of [expr {[llength $spare_kinds] / 2}] kinds and their ties"
 
 # legal places for the new cells alone
-proc legalize {} {
-  detailed_placement
-  set moved 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::start_status $name]} {
-      lassign [dict get $::start_status $name] status x y master
-      if {[$inst getLocation] ne [list $x $y] || [[$inst getMaster] getName] ne $master} {
-        incr moved
-      }
-    }
-  }
-  if {$moved} {
-    error "eco: legalization moved or resized $moved cells of release 1.0"
-  }
-  check_placement
-}
 legalize
 
 # reach of the spare clusters
@@ -519,48 +451,7 @@ if {$reach > $spare_reach} {
 }
 
 global_route -end_incremental
-
-# wires of every net whose pins changed since it was routed go, and the router draws them again
-set routed_pins $start_pins
-set rerouted [dict create]
-proc clear_changed_wires {} {
-  global block routed_pins rerouted
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || ![dict exists $routed_pins $name]} {
-      continue
-    }
-    set pins [net_pins $net]
-    if {[dict get $routed_pins $name] ne $pins} {
-      dict set rerouted $name 1
-      dict set routed_pins $name $pins
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-}
-
-repair_antennas sg13g2_antennanp -ratio_margin 10
-legalize
-clear_changed_wires
-note "routing: [dict size $rerouted] nets of release 1.0 changed their pins and are routed again"
-set_thread_count $route_threads
-detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt
-set antenna_rounds 3
-for {set round 1} {1} {incr round} {
-  set violations [check_antennas -report_file $eco_dir/reports/eco_antenna.rpt]
-  if {$violations == 0} {
-    break
-  }
-  if {$round > $antenna_rounds} {
-    error "eco: $violations antenna violations after $antenna_rounds rounds"
-  }
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  legalize
-  clear_changed_wires
-  detailed_route -output_drc $eco_dir/reports/eco_route_drc.rpt
-}
+route_changes change
 
 # new cells of the antenna repair
 set known [dict create]
@@ -574,27 +465,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# fill, supplies and the start cells' status as they were
-filler_placement $fill_cells
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [lindex [dict get $start_status $name] 0]
-  }
-}
-check_placement
-global_connect
-
+finish_layout
 set counts {}
 dict for {kind insts} $added {
   lappend counts "$kind [llength $insts]"
 }
 note "cells added: [join $counts {, }]"
-
-# views
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog -remove_cells $fill_cells $eco_dir/final.v
-write_sdc $eco_dir/final.sdc
-
+write_views 1_change
 close $summary

@@ -51,3 +51,25 @@ extra_rules = false
 
 [power]
 workload = "test=workload"
+
+# the change's own goals: no cell of release 1.0 moved, resized or removed, and the workload's power, all of it and
+# the clock's share, below release 1.0's (37.17 mW and 7.76 mW)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 37.17
+
+[[goal]]
+figure = "clock_power_mw"
+max = 7.76

@@ -13,3 +13,17 @@ srch,setup_slack_ns,0.681873
 srch,synth_cells,33258
 srch,timed_endpoints,29745
 srch,wire_length_um,2.06102e+06
+srch-eco,bench_cell_cycles,1169
+srch-eco,cell_area_um2,750637
+srch-eco,core_area_um2,2.19818e+06
+srch-eco,die_area_um2,2.26424e+06
+srch-eco,excepted_endpoints,3190
+srch-eco,exceptions,8
+srch-eco,hold_slack_ns,0.073206
+srch-eco,max_delays_ns,58.138
+srch-eco,period_ns,8.138
+srch-eco,power_mw,36.6832
+srch-eco,setup_slack_ns,0.681873
+srch-eco,synth_cells,33613
+srch-eco,timed_endpoints,29751
+srch-eco,wire_length_um,2.06631e+06

@@ -53,7 +53,13 @@ extra_rules = false
 workload = "test=workload"
 
 # the change's own goals: no cell of release 1.0 moved, resized or removed, and the workload's power, all of it and
-# the clock's share, below release 1.0's (37.17 mW and 7.76 mW)
+# the clock's share, below release 1.0's (37.17 mW and 7.76 mW); the cells added and the nets routed again are
+# recorded without a bound
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
 [[goal]]
 figure = "cells_moved"
 max = 0

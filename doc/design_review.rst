@@ -8,7 +8,10 @@ specification and interface documents. The specification was then read once more
 against the same cases while it was written, which added the findings from 10 to 15.
 A second review of the plan, by reading alone, reported the cases from 16 on after the
 first implementation had been signed off. Each was worked through a directed test on
-the design as it then stood, and the design was changed where the test failed.
+the design as it then stood, and the design was changed where the test failed. The plan
+of release 1.1, the engineering change on release 1.0's layout, was reviewed once before
+the work, against the requirements, the plan and the repository as released, and gave
+the findings from 20 on.
 
 Severity: high stops the block from working or from meeting a target; medium gives a
 wrong result in a reachable case; low is a gap in the documents.
@@ -202,3 +205,38 @@ wrong result in a reachable case; low is a gap in the documents.
        assertion failed at the fall of ``rst_n``. The crossings check of the sign-off
        command holds ``rst_n`` to the synchronizer, and its setup and hold checks time
        the port registers.
+   * - 20
+     - With the gating change written into ``rtl/``, release 1.0's database can only be
+       rebuilt from the release commit's history, so the change stops in any copy
+       without it (a shallow clone, an exported tree). Release 1.0's DEF checksum was
+       also reproduced only at eight threads, while the make default was four.
+     - high
+     - ``rtl/``, ``flow/``, the constraints and the checks stay as released. The RTL
+       change is a patch in ``eco/`` that make applies to a copy, synthesis and layout
+       always run at eight threads, and the change stops unless the base DEF has release
+       1.0's checksum.
+     - ``make eco`` from a clean checkout, in the release 1.1 record; the first step of
+       ``make check-eco-case`` refuses a base DEF with one more line.
+   * - 21
+     - A ``[frozen]`` table added to the release's configuration and recorded with
+       ``--record`` replaces release 1.0's rows in the runs table of the sign-off command
+       (rows are kept by configuration name), and no configuration then judges the
+       release 1.0 database that make still builds.
+     - high
+     - The change has its own configuration (``srch-eco``), which includes the locked
+       limits and holds the ``[frozen]`` table and its own goals. ``make signoff`` runs
+       both configurations, and the change's figures are recorded under its own name.
+     - ``make signoff`` giving SIGNOFF PASS for both configurations, in the release 1.1
+       record.
+   * - 22
+     - A spare flop with its clock tied off the tree makes the clock gating check report
+       a register clocked from a tie cell, the insertion delay check a clock pin without
+       an arrival, and the clock arrival procedures stop the insertion report. The
+       configuration's allowances of the sign-off command do not reach these scripts.
+     - high
+     - The three scripts leave out the spare pattern ``spare_*``, print the spare count
+       apart and give the gating share over the functional flops. The gating check's rows
+       for the three registers apply only to release 1.0's layout.
+     - the own checks on release 1.1's layout (``make own-checks-eco``), and
+       ``make check-spare-case``, in which all three refuse a tied flop outside the
+       pattern.

@@ -222,9 +222,25 @@ clock while the reset is asserted. Strobes, enables and valid bits are loaded ev
 cycle so that they fall again, and the snapshot read pipeline loads its bank and
 alignment fields beside its valid bit. State machines and counters load every cycle
 while their unit works, and a gate on one to four control bits would save little.
-Three registers have no such reason: the cell list membership ``named_q`` loads only on
-cell list words, the rank valid bits only on a wake start, an insertion or a pop, and
-the snapshot word count once in four samples, but the RTL leaves them on the free clock.
+
+Release 1.0 also leaves three registers on the free clock that load only now and then:
+the cell list membership ``named_q`` on cell list words, the rank valid bits on a wake
+start, an insertion or a pop, and the snapshot word count once in four samples. Release
+1.1 puts each of them behind a gate of its own, through ``srch_clock_gate``, as an
+engineering change on release 1.0's layout (see Engineering change of release 1.1).
+Each register's logic is unchanged, so its clock enable is the condition under which it
+loads.
+
+============================ ========================== ===============================================
+Register                     Gate                       Enable
+============================ ========================== ===============================================
+``u_parser.named_q``         ``u_parser.u_gate_named``  ``list_end_q | cell_entry_q``
+``u_rank.valid_q``           ``u_rank.u_gate_valid``    ``wake_start | entry_valid | rank_pop``
+``u_capture.word_q``         ``u_capture.u_gate_word``  ``capture_start | write_q``
+============================ ========================== ===============================================
+
+The rank's ``report_q``, which shared an always block with ``valid_q``, stays on the free
+clock, and so does the capture's ``write_q``.
 
 ================== ==================== ===== ==========================================================
 Unit               Kind                 Flops Registers
@@ -235,10 +251,10 @@ Unit               Kind                 Flops Registers
                                               ``slot_start_q``, ``slot_end_q``, ``framing_error_q``
 ``u_parser``       state or counter        17 ``state_q``, ``tready_q``, ``count_q``
 ``u_parser``       control bits             3 ``long_slot_q``, ``mismatch_q``, ``error_q``
-``u_parser``       cell list membership    32 ``named_q``
+``u_parser``       cell list membership    32 ``named_q`` (release 1.0 only)
 ``u_capture``      strobe or valid bit      1 ``write_q``
 ``u_capture``      state or counter         2 ``lane_q``
-``u_capture``      snapshot word count     11 ``word_q``
+``u_capture``      snapshot word count     11 ``word_q`` (release 1.0 only)
 ``u_snapshot``     strobe or valid bit      2 ``read_q``, ``replay_valid_q``
 ``u_snapshot``     read pipeline field      8 ``read_bank_q``, ``read_align_q``, ``replay_bank_q``,
                                               ``replay_align_q``
@@ -256,7 +272,7 @@ Unit               Kind                 Flops Registers
                                               ``written_valid_q``, ``peak_valid_q``
 ``u_ecio``         strobe or valid bit      1 ``entry_valid_q``
 ``u_rank``         control bits             1 ``report_q``
-``u_rank``         rank valid bits         32 ``valid_q``
+``u_rank``         rank valid bits         32 ``valid_q`` (release 1.0 only)
 ``u_dsp_tx``       strobe or valid bit      1 ``wake_done_q``
 ``u_dsp_tx``       control bits             2 ``tvalid_q``, ``first_q``
 ================== ==================== ===== ==========================================================
@@ -265,7 +281,10 @@ The clock gating check traces the clock pin of every flop and latch through the 
 buffers and inverters to a gate or to ``clk_core``. It fails on a register on the free
 clock that the table does not name, on a name in the table that matches no such
 register, on a gate whose clock is not ``clk_core`` or whose test enable is not
-``scan_en``, and on any clock pin that reaches neither. The gates and the placement's
+``scan_en``, and on any clock pin that reaches neither. The three rows marked release
+1.0 only apply to release 1.0's layout, since on release 1.1's they match no register.
+Spare cells (instances named ``spare_*``) are left out and counted apart, and the gating
+share is given over the functional flops. The gates and the placement's
 register copies are in place before the tree is built, and the tree adds only buffers
 and inverters, so the check gives the same result on the placed layout and CI runs it
 there.
@@ -351,3 +370,54 @@ replay word feeds a delay line that spans the array. After global placement the 
 clones these registers by sink location, so that no register that broadcasts into the
 array reaches more than 32 sink pins, counted through buffers. The stage and fanout
 reports of the sign-off scripts hold both rules on the final database.
+
+Engineering change of release 1.1
+---------------------------------
+
+Release 1.1 is made on release 1.0's routed database, without a rebuild. The RTL and
+the scripts of release 1.0 stay as they are, so that make still builds release 1.0's
+database exactly. The RTL change of the clock gating section is a patch that make
+applies to a copy of the RTL, and the copy is synthesized again. A script then changes
+the routed database:
+
+- Each new gate's enable is copied, cell for cell, from the synthesized copy, between
+  the same registers and ports. Buffers in it are left out.
+- Each gate stands at the centre of its registers' leaf buffers. The leaf buffers whose
+  every sink moves behind the gate keep their places and take the gated clock, and the
+  other moved flops join them, up to eight loads a buffer.
+- The gate's clock is taken from the tree net, within 250 um and with room for one more
+  load, that lands the gated flops nearest the other flops' mean arrival at the slow
+  corner, with or without a sg13g2_buf_8 under the gate. The flops must land within 0.1
+  ns of that mean. The test enable is taken from the nearest net of the ``scan_en``
+  tree that has room.
+- Every cell of release 1.0 keeps its place and size. Only the new cells are legalized,
+  and the nets whose pins changed are routed again.
+
+Spare cells make later changes possible in metal alone. They are placed in clusters
+on a grid of 8 columns and 4 rows over the band between the macro rows (y from 200 to
+1,010 um), with one more cluster in the south pin gap, 33 in all. The grid pitch is
+1,817 / 8 = 227 um by 810 / 4 = 202 um, so no point of the band is farther than
+(113.6^2 + 101.3^2)^0.5 = 152 um from a cluster centre, and the change stops if any cell
+lies farther than 155 um from a placed cluster.
+
+============= =================== ==================
+Kind          Cell                Per cluster
+============= =================== ==================
+inverter      sg13g2_inv_1        1
+buffer        sg13g2_buf_1        1
+NAND2         sg13g2_nand2_1      1
+NOR2          sg13g2_nor2_1       1
+AND2          sg13g2_and2_1       1
+OR2           sg13g2_or2_1        1
+XOR2          sg13g2_xor2_1       1
+MUX2          sg13g2_mux2_1       1
+scan flop     sg13g2_sdfrbp_1     1
+tie low       sg13g2_tielo        3 (8, 8 and 4 inputs)
+============= =================== ==================
+
+That is 297 gates and flops, about 0.9% of the 31,669 logic cells, and 99 tie cells.
+Every input is tied low, the flop's clock and reset too, so the flop is held in reset
+and stays out of the clock tree and the scan chains. Outputs are open. Instances are
+named ``spare_CLUSTER_KIND`` (``spare_r2c5_nand2``, ``spare_x0_tielo1``), where the
+cluster is ``rRcC`` on the grid or ``x0`` in the pin gap. The clock gating, insertion
+delay and clock arrival scripts leave the pattern ``spare_*`` out.

@@ -2,15 +2,18 @@ Herford-SRCH integration notes
 ==============================
 
 ``srch`` is delivered as a hard block for a flat placement in the chip. This is release
-1.0, commit e7c1431, and the figures below are from its release build (the release
-record in ``runs/``).
+1.1, an engineering change on release 1.0 (commit e7c1431): three more registers behind
+clock gates and 33 clusters of spare cells, with the outline, pins, ports and every
+cell of release 1.0 unchanged. The figures below are from release 1.1's release build
+(the release 1.1 record in ``runs/``).
 
 Views
 -----
 
-``make handoff`` builds the views from the final layout into ``build/handoff/``. Corner
-names are those of the kit's libraries, and a dash means that the view holds for every
-corner or mode.
+``make handoff`` builds release 1.1's views from the change's final layout into
+``build/eco/handoff/``, and ``make handoff-1.0`` builds release 1.0's from its final layout
+into ``build/handoff/``. Both sets have the same files. Corner names are those of the kit's
+libraries, and a dash means that the view holds for every corner or mode.
 
 ================================== ======= ===== ===============================================
 File                               Corner  Mode  Source
@@ -66,17 +69,18 @@ uncertainties of the mode.
 ======= ======= ========== =========
 Mode    Corner  Setup (ns) Hold (ns)
 ======= ======= ========== =========
-func    slow    +0.655     +0.282
-func    typical +2.110     +0.139
-func    fast    +2.686     +0.063
-shift   slow    +32.685    +0.282
-shift   typical +35.452    +0.139
-shift   fast    +37.049    +0.063
+func    slow    +0.651     +0.282
+func    typical +2.088     +0.140
+func    fast    +2.673     +0.063
+shift   slow    +32.677    +0.282
+shift   typical +35.448    +0.140
+shift   fast    +37.047    +0.063
 ======= ======= ========== =========
 
-The worst hold path is the same in both modes, from ``scan_in[9]`` into the scan input of
-a profile read register. Hold is 0.01 to 0.07 ns below the sign-off command's figures for
-the same layout, and setup differs by less than 0.03 ns in the ``func`` mode. Sign-off
+On release 1.0's views the worst hold path was the same in both modes, from
+``scan_in[9]`` into the scan input of a profile read register, and release 1.1's views
+give the same worst hold. Hold is 0.01 to 0.07 ns below the sign-off command's figures
+for the same layout, and setup differs by less than 0.04 ns in the ``func`` mode. Sign-off
 extracts with its own tool, which gives 3.6% less wire capacitance, and ties the port
 budgets to a reference register that it chooses in its own session.
 
@@ -104,7 +108,7 @@ below or in the interface document.
 Duty                         What the chip must do
 ============================ ================================================================
 clock balancing              build its tree for ``clk_core`` to the block's insertion delay
-                             (mean 1.38 ns at the slow corner, 0.87 ns typical, 0.59 ns fast),
+                             (mean 1.37 ns at the slow corner, 0.87 ns typical, 0.59 ns fast),
                              so that the front end and the finger blocks meet the port budgets
 reset                        hold ``rst_n`` low for at least two edges of a running clock
 null packet                  send a null packet (type 0, one word with TLAST) first on the
@@ -142,10 +146,12 @@ joins the block's straps from TopMetal2.
 Clock
 -----
 
-``clk_core`` enters at the south pin. The block's own tree gives an insertion delay at
-the slow corner of 1.38 ns on average (1.33 to 1.42 ns at the flops, 0.92 to 1.26 ns at
-the SRAM clock pins, which lead on purpose), 0.87 ns at the typical and 0.59 ns at the
-fast corner. The chip's tree must balance the front end and the finger blocks to these
+``clk_core`` enters at the south pin. The block's own tree gives a mean clock arrival at
+its registers of 1.37 ns at the slow corner, 0.87 ns at the typical and 0.59 ns at the
+fast corner (the sign-off command's figure). With the 5% late derate at the slow corner
+the flops see 1.37 to 1.49 ns and the SRAM clock pins, which lead on purpose, 0.97 to
+1.33 ns (insertion delay check on the slow corner's SPEF). Release 1.1's new gates land
+their flops within the flops' range. The chip's tree must balance the front end and the finger blocks to these
 figures; the limit of the specification is 2.7 ns.
 
 Ports
@@ -186,7 +192,25 @@ chains are ordered by placement; the final netlist gives their order.
 Power
 -----
 
-On the sustained workload (two wakes of 32 cells) the block draws 37.2 mW at the typical
-corner, 7.9 mW of it in the SRAMs and 7.8 mW in the clock tree. With the supply fed at
+On the sustained workload (two wakes of 32 cells) the block draws 36.7 mW at the typical
+corner, 7.9 mW of it in the SRAMs and 7.6 mW in the clock tree (37.2 and 7.8 mW in release
+1.0). With the supply fed at
 its TopMetal1 pins the static drop inside the block is 1.2 mV (0.10%), so nearly all of
 the 3% budget per rail is left for the chip's grid above it.
+
+Spare cells
+-----------
+
+Release 1.1 holds 33 clusters of spare cells for later changes in metal alone: 8 columns
+by 4 rows over the band between the macro rows and one cluster in the south pin gap, so
+that every cell lies within about 150 um of a cluster. Each cluster has an inverter,
+buffer, NAND2, NOR2, AND2, OR2, XOR2, MUX2 and a scan flop with reset (sg13g2_sdfrbp_1),
+297 gates and flops in all, and three sg13g2_tielo cells that tie every input low. The
+flop is held in reset with its clock tied low, on no scan chain. Outputs are open.
+
+Instances are named ``spare_CLUSTER_KIND`` (``spare_r2c5_nand2``, ``spare_x0_dff``) and their
+tie nets ``spare_CLUSTER_tieloN_net``, so a change script finds them by query. A spare gate
+is used by taking its inputs off the tie net and wiring them and its output in metal. A
+spare flop used as a register needs a clock from a leaf of the tree (at most eight loads
+a net) and a reset from the block's reset tree. The spares appear in the netlists and the
+GDS, and they change nothing in the abstract, the port timing or the SDCs.

@@ -2,7 +2,7 @@ Herford-SRCH integration notes
 ==============================
 
 ``srch`` is delivered as a hard block for a flat placement in the chip. This is release
-1.1, an engineering change on release 1.0 (commit e7c1431): three more registers behind
+1.1, commit 455a146, an engineering change on release 1.0 (commit e7c1431): three more registers behind
 clock gates and 33 clusters of spare cells, with the outline, pins, ports and every
 cell of release 1.0 unchanged. The figures below are from release 1.1's release build
 (the release 1.1 record in ``runs/``).
@@ -213,4 +213,4 @@ tie nets ``spare_CLUSTER_tieloN_net``, so a change script finds them by query. A
 is used by taking its inputs off the tie net and wiring them and its output in metal. A
 spare flop used as a register needs a clock from a leaf of the tree (at most eight loads
 a net) and a reset from the block's reset tree. The spares appear in the netlists and the
-GDS, and they change nothing in the abstract, the port timing or the SDCs.
+GDS. Release 1.1's abstract and mode SDCs are byte-identical to release 1.0's.

@@ -27,11 +27,14 @@ sign-off with record        388cdd9 sign-off     0.00      0.00   0.073  0      
 make signoff, clean clone   f032adc sign-off     0.00      0.00   0.073  0         0        62%   744,780
 make signoff, clean clone   67b8216 sign-off     0.00      0.00   0.073  0         0        62%   744,780
 release 1.0, clean clone    e7c1431 sign-off     0.00      0.00   0.073  0         0        62%   744,780
+change, no repair           5fa8b81 sign-off     0.00      0.00   0.053  0         0        62%   750,630
+change with record          207b59e sign-off     0.00      0.00   0.073  0         0        62%   750,637
+release 1.1, clean clone    455a146 sign-off     0.00      0.00   0.073  0         0        62%   750,637
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
 at placement, +0.75 ns after routing and at sign-off, and +0.53 ns at placement and
-+0.68 ns at sign-off on the revised RTL. Hold is the worst of the slow and
++0.68 ns at sign-off on the revised RTL and on release 1.1. Hold is the worst of the slow and
 fast corners. The DRC column counts the router's violations at the flow's end and the
 kit deck's markers at sign-off.
 
@@ -45,7 +48,13 @@ Records:
 - SRAM read hold in the bench
 - Closure on the frozen outline
 - Release 1.0
+- Release 1.1
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the
 layout was rebuilt inside the frozen outline.
+
+Release 1.1 is an engineering change on release 1.0's routed database, made by the
+scripts of ``eco/`` with the RTL change as a patch. Its rows are the sign-off runs of its
+own configuration (``srch-eco``): the first two on the working trees of the named
+commits, the first of them before the change had a repair stage.

@@ -95,11 +95,26 @@ put_macro $north_east [expr {$core_ux - $macro_halo - [macro_width $north_east]}
 set south_west [find_macro $macros [lindex $south_west_macros 0]]
 put_macro $south_west [expr {$core_lx + $macro_halo}] [expr {$core_ly + $macro_halo}] MX
 set x [expr {$core_ux - $macro_halo}]
-foreach name [lreverse $south_east_macros] {
-  set inst [find_macro $macros $name]
-  set x [expr {$x - [macro_width $inst]}]
-  put_macro $inst $x [expr {$core_ly + $macro_halo}] MX
-  set x [expr {$x - 2 * $macro_halo}]
+set east_ly 0
+if {[info exists profile_channel]} {
+  # stacked in the south-east corner, each facing north, the lower one into a channel of rows
+  set y [expr {$core_ly + $macro_halo}]
+  set stack_width 0
+  foreach name $south_east_macros {
+    set inst [find_macro $macros $name]
+    put_macro $inst [expr {$x - [macro_width $inst]}] $y MX
+    set y [expr {$y + [macro_height $inst] + $profile_channel}]
+    set stack_width [expr {max($stack_width, [macro_width $inst])}]
+    set east_ly [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_halo}]
+  }
+  set x [expr {$x - $stack_width - 2 * $macro_halo}]
+} else {
+  foreach name [lreverse $south_east_macros] {
+    set inst [find_macro $macros $name]
+    set x [expr {$x - [macro_width $inst]}]
+    put_macro $inst $x [expr {$core_ly + $macro_halo}] MX
+    set x [expr {$x - 2 * $macro_halo}]
+  }
 }
 set gap_lx [expr {[[$south_west getBBox] xMax] / double($dbu) + $macro_halo}]
 set gap_ux [expr {$x + $macro_halo}]
@@ -107,6 +122,8 @@ puts [format "floorplan: south pin gap %.2f um between halos" [expr {$gap_ux - $
 
 # keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set free_area [expr {$core_width * $core_height}]
+set keepouts {}
 foreach inst $macros {
   set box [$inst getBBox]
   set lx [expr {max([$box xMin] / double($dbu) - $macro_halo, $core_lx)}]
@@ -114,13 +131,42 @@ foreach inst $macros {
   set ux [expr {min([$box xMax] / double($dbu) + $macro_halo, $core_ux)}]
   set uy [expr {min([$box yMax] / double($dbu) + $macro_halo, $core_uy)}]
   create_blockage -region [list $lx $ly $ux $uy] -inst [$inst getName]
+  set free_area [expr {$free_area - ($ux - $lx) * ($uy - $ly)}]
+  lappend keepouts [list $lx $ly $ux $uy]
 }
+
+# a slot of rows between two halos that is narrower than a channel takes no cells, since the macros on both
+# sides block Metal1 to Metal4 and its cells would sit far from their logic
+if {[info exists macro_min_channel]} {
+  foreach first $keepouts {
+    foreach second $keepouts {
+      lassign $first lx1 ly1 ux1 uy1
+      lassign $second lx2 ly2 ux2 uy2
+      set gap_x [expr {$lx2 - $ux1}]
+      set gap_y [expr {$ly2 - $uy1}]
+      set slot {}
+      if {$gap_x > 0 && $gap_x < $macro_min_channel && min($uy1, $uy2) > max($ly1, $ly2)} {
+        set slot [list $ux1 [expr {max($ly1, $ly2)}] $lx2 [expr {min($uy1, $uy2)}]]
+      } elseif {$gap_y > 0 && $gap_y < $macro_min_channel && min($ux1, $ux2) > max($lx1, $lx2)} {
+        set slot [list [expr {max($lx1, $lx2)}] $uy1 [expr {min($ux1, $ux2)}] $ly2]
+      }
+      if {[llength $slot]} {
+        create_blockage -region $slot
+        lassign $slot lx ly ux uy
+        set free_area [expr {$free_area - ($ux - $lx) * ($uy - $ly)}]
+        puts [format "floorplan: slot of %.2f um between halos blocked" [expr {max($gap_x, $gap_y)}]]
+      }
+    }
+  }
+}
+puts [format "floorplan: free area %.0f um2, synthesized cells fill %.1f%% of it" $free_area \
+  [expr {100.0 * $cell_area / $free_area}]]
 
 # pins by edge
 set band_ly [expr {$core_ly + 2 * $macro_halo + [macro_height $south_west]}]
 set band_uy [expr {$core_uy - 2 * $macro_halo - [macro_height $north_west]}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[snap $band_ly]-[snap $band_uy]
-set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[snap $band_ly]-[snap $band_uy]
+set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[snap [expr {max($band_ly, $east_ly)}]]-[snap $band_uy]
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:[snap $gap_lx]-[snap $gap_ux]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance
 

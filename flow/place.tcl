@@ -27,9 +27,15 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design
+if {[info exists spare_kinds]} {
+  source flow/spares.tcl
+}
 
 detailed_placement
 check_placement
+if {[info exists spare_kinds]} {
+  spare_reach_check
+}
 
 # supplies of the cells added since the grid
 global_connect
@@ -74,8 +80,29 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 file mkdir $flow_dir/reports
 check_setup -verbose > $flow_dir/reports/place_check_setup.rpt
-if {[file size $flow_dir/reports/place_check_setup.rpt] > 0} {
-  error "place: check_setup found unconstrained or unclocked points, see place_check_setup.rpt"
+# spare flops have their clock tied off by design, so a warning that lists only their pins stands apart
+set channel [open $flow_dir/reports/place_check_setup.rpt]
+set findings {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\S} $line]} {
+    lappend findings [list $line {} 0]
+  } elseif {[regexp {^\s+(\S+)} $line -> pin] && [llength $findings]} {
+    lassign [lindex $findings end] head pins spares
+    lappend pins $pin
+    if {[string match spare_* $pin]} {
+      incr spares
+    }
+    lset findings end [list $head $pins $spares]
+  }
+}
+close $channel
+foreach finding $findings {
+  lassign $finding head pins spares
+  if {[llength $pins] && $spares == [llength $pins]} {
+    puts "place: $spares spare pins stand apart: $head"
+  } else {
+    error "place: check_setup found unconstrained or unclocked points, see place_check_setup.rpt"
+  }
 }
 report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
   > $flow_dir/reports/place_setup.rpt

@@ -95,3 +95,8 @@ set clone_inverter sg13g2_inv_2
 
 # timing report
 set report_paths 5
+
+# a derivative layout names a settings file of its own, read after these so that its values stand
+if {[info exists ::env(FLOW_OVERRIDES)] && $::env(FLOW_OVERRIDES) ne ""} {
+  source $::env(FLOW_OVERRIDES)
+}

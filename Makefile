@@ -11,6 +11,12 @@ SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
 export SYNTH_DIR FLOW_DIR
 
+# a derivative layout reads a settings file of its own after the flow's, and names the scripts that its settings add
+FLOW_OVERRIDES ?=
+FLOW_OVERRIDE_INPUTS ?=
+SETTINGS = flow/settings.tcl $(FLOW_OVERRIDES) $(FLOW_OVERRIDE_INPUTS)
+export FLOW_OVERRIDES
+
 include scripts/checks.mk
 
 .PHONY: all
@@ -31,10 +37,10 @@ FORCE:
 
 SYNTH_INPUTS := $(RTL) $(SDC) tools/synth.tcl flow/settings.tcl
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(SDC) flow/floorplan.tcl flow/scan_swap.tcl flow/read_kit.tcl \
-  flow/settings.tcl
-PDN_INPUTS := $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl flow/read_kit.tcl flow/settings.tcl
+  $(SETTINGS)
+PDN_INPUTS := $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl flow/read_kit.tcl $(SETTINGS)
 PLACE_INPUTS := $(FLOW_DIR)/2_pdn.odb $(SDC) flow/place.tcl flow/clone.tcl flow/scan_stitch.tcl \
-  flow/scan_enable_tree.tcl flow/location.tcl flow/broadcast.tcl flow/read_kit.tcl flow/settings.tcl
+  flow/scan_enable_tree.tcl flow/location.tcl flow/broadcast.tcl flow/read_kit.tcl $(SETTINGS)
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call checksums,$(SYNTH_RUN) $(BUILD_THREADS))
@@ -82,11 +88,11 @@ place: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.png
 # clock tree, routing and the final views
 
 CTS_INPUTS := $(FLOW_DIR)/3_place.def $(SDC) flow/cts.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
-  flow/settings.tcl
+  $(SETTINGS)
 ROUTE_INPUTS := $(FLOW_DIR)/4_cts.def $(SDC) flow/route.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
-  flow/settings.tcl
+  $(SETTINGS)
 FINAL_INPUTS := $(FLOW_DIR)/5_route.def $(SDC) flow/final.tcl flow/clock_arrival.tcl flow/read_corners.tcl \
-  flow/settings.tcl
+  $(SETTINGS)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -232,27 +238,27 @@ export HANDOFF_DIR HANDOFF_MODES HANDOFF_CORNERS
 $(HANDOFF_DIR)/copies.sha256: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v FORCE
 	$(call checksums,cp)
 
-$(HANDOFF_DIR)/abstract.sha256: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl flow/settings.tcl FORCE
+$(HANDOFF_DIR)/abstract.sha256: $(FLOW_DIR)/final.odb flow/handoff_abstract.tcl $(SETTINGS) FORCE
 	$(call checksums,$(PNR))
 
-$(HANDOFF_DIR)/extract.sha256: $(FLOW_DIR)/final.odb flow/handoff_extract.tcl flow/settings.tcl $(RCX_RULES) \
+$(HANDOFF_DIR)/extract.sha256: $(FLOW_DIR)/final.odb flow/handoff_extract.tcl $(SETTINGS) $(RCX_RULES) \
   $(PLATFORM_DIR)/lef/sg13g2_tech.lef FORCE
 	$(call checksums,$(PNR))
 
 $(HANDOFF_DIR)/constraints.sha256: $(FLOW_DIR)/final.odb $(SDC) flow/handoff_constraints.tcl flow/read_corners.tcl \
-  flow/settings.tcl FORCE
+  $(SETTINGS) FORCE
 	$(call checksums,$(PNR))
 
 $(HANDOFF_DIR)/timing.sha256: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.sdc $(HANDOFF_DIR)/work/final_shift.sdc \
-  $(HANDOFF_SPEFS) flow/handoff_timing.tcl flow/settings.tcl FORCE
+  $(HANDOFF_SPEFS) flow/handoff_timing.tcl $(SETTINGS) FORCE
 	$(call checksums,$(PNR))
 
 $(HANDOFF_DIR)/reports.sha256: $(FLOW_DIR)/final.def $(HANDOFF_STAGE_SPEF) scripts/stage_report.tcl \
   scripts/fanout_report.tcl constraints/func.sdc constraints/environment.sdc flow/location.tcl flow/broadcast.tcl \
-  flow/read_kit.tcl flow/settings.tcl FORCE
+  flow/read_kit.tcl $(SETTINGS) FORCE
 	$(call checksums,$(PNR))
 
-$(HANDOFF_DIR)/check.sha256: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.def $(GDS_LEFS) flow/handoff_check.tcl flow/settings.tcl \
+$(HANDOFF_DIR)/check.sha256: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.def $(GDS_LEFS) flow/handoff_check.tcl $(SETTINGS) \
   FORCE
 	$(call checksums,openroad $(HANDOFF_MODES) $(HANDOFF_CORNERS))
 
@@ -333,3 +339,4 @@ check-handoff-case: $(HANDOFF_DIR)/check.log
 	@echo "check-handoff-case: the check refused the damaged views and the single SPEF"
 
 include eco/eco.mk
+include compact/compact.mk

@@ -191,6 +191,7 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+COMPACT_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
 
 .PHONY: bench function ci signoff own-checks
 # the bench on the RTL, in the sign-off command's own Verilator runs
@@ -214,12 +215,22 @@ own-checks: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory check-stages check-fanout check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
-# release 1.0's layout and the engineering change on it each have a configuration of their own
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN); status=$$?; \
-	  signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)-eco || status=1; \
+# release 1.0's layout, the engineering change on it and the compact derivative each have a configuration of their
+# own. The three runs go side by side, each with its own log, and the own checks follow on every layout.
+SIGNOFF_RUNS := $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG)
+
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact
+	mkdir -p build/signoff
+	status=0; pids=""; \
+	  for run in $(SIGNOFF_RUNS); do \
+	    signoff run $${run#*:} -j $(THREADS) --out build/signoff/$${run%%:*} > build/signoff/$${run%%:*}.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for run in $(SIGNOFF_RUNS); do echo "== $${run#*:}"; cat build/signoff/$${run%%:*}.log; done; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory own-checks-eco || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
+	  $(MAKE) --no-print-directory own-checks-compact || status=1; exit $$status
 
 # hand-off views
 

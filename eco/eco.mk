@@ -16,6 +16,9 @@ ifneq ($(FLOW_DIR),$(ECO_DIR))
 # release 1.0's final DEF; the change is made on this layout and no other
 BASE_DEF_SHA256 := 5589bf66a1cb2697a0142056b108dc9a72e04bd505a981ac7b663e3463dc4eae
 
+# A make that takes the patched copy as its RTL has no rule for it, since the copy would be its own source. Its -o
+# options would not cover this, because a make that it starts in turn does not inherit them.
+ifneq ($(ECO_RTL),$(ECO_SOURCE_RTL))
 $(ECO_DIR)/rtl.sha256: $(ECO_SOURCE_RTL) eco/clock_gating.patch FORCE
 	$(call checksums,patch)
 
@@ -24,6 +27,7 @@ $(ECO_RTL) &: $(ECO_DIR)/rtl.sha256
 	mkdir -p $(ECO_DIR)/rtl
 	cp $(ECO_SOURCE_RTL) $(ECO_DIR)/rtl/
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < eco/clock_gating.patch
+endif
 
 # the sign-off command's description of the patched design
 $(ECO_DIR)/design.json: design.json $(ECO_DIR)/rtl.sha256

@@ -3,19 +3,32 @@ source flow/location.tcl
 source flow/broadcast.tcl
 
 # targets of the floorplan and scan plan
-set target_utilization 54.0
+# outlines frozen with their netlists, die and core corners in um and the starting utilization, by the settings
+# file that the flow reads after its own (none for release 1.0)
+set frozen_outlines {
+  {} {die {0 0 1837.44 1232.28} core {10.08 11.34 1827.36 1220.94} utilization 54.0}
+  compact/settings.tcl {die {0 0 1692.96 1137.78} core {10.08 11.34 1682.88 1126.44} utilization 63.84}
+}
 set utilization_tolerance 0.5
 set target_aspect 1.5
-# outline frozen with the RTL: die and core corners in um
-set frozen_die {0 0 1837.44 1232.28}
-set frozen_core {10.08 11.34 1827.36 1220.94}
 set target_halo 20.0
 set target_chains 16
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 set chip_layer TopMetal2
-set macro_rows {u_snap0 {north R0} u_snap1 {north R0} u_snap2 {south MX} u_prof0 {south MX} u_prof1 {south MX}}
+set spare_pattern spare_*
 set pin_edges [list west $west_pins east $east_pins south $south_pins]
+
+set overrides [expr {[info exists ::env(FLOW_OVERRIDES)] ? $::env(FLOW_OVERRIDES) : ""}]
+if {![dict exists $frozen_outlines $overrides]} {
+  puts "FAIL no frozen outline for the settings '$overrides'"
+  puts "check_floorplan: 1 failures"
+  exit 1
+}
+set frozen_die [dict get $frozen_outlines $overrides die]
+set frozen_core [dict get $frozen_outlines $overrides core]
+set target_utilization [dict get $frozen_outlines $overrides utilization]
+puts "check_floorplan: settings flow/settings.tcl[expr {$overrides eq "" ? "" : " and $overrides"}]"
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -50,6 +63,9 @@ set die [$block getDieArea]
 proc box_um {box} {
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um $value}
 }
+proc corners {box} {
+  join [lmap value $box {format %.7g $value}] " "
+}
 proc same_box {left right} {
   foreach a $left b $right {
     if {$b eq "" || abs($a - $b) > 1e-6} {
@@ -61,10 +77,10 @@ proc same_box {left right} {
 set outline_failures $failures
 foreach {name layout setting frozen} [list die [box_um $die] $die_area $frozen_die core [box_um $core] $core_area $frozen_core] {
   if {![same_box $layout $frozen]} {
-    fail "$name ([join $layout { }]) um differs from the frozen outline ([join $frozen { }])"
+    fail "$name ([corners $layout]) um differs from the frozen outline ([corners $frozen])"
   }
   if {![same_box $setting $frozen]} {
-    fail "the flow's $name setting ([join $setting { }]) differs from the frozen outline ([join $frozen { }])"
+    fail "the flow's $name setting ([corners $setting]) differs from the frozen outline ([corners $frozen])"
   }
 }
 if {$failures == $outline_failures} {
@@ -79,7 +95,7 @@ close $counts
 set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
 set starting [expr {100.0 * ([dict get $figures cell_area_um2] + [dict get $figures macro_area_um2]) / $core_um2}]
 if {abs($starting - $target_utilization) > $utilization_tolerance} {
-  fail [format "starting utilization %.2f%%, target %.1f%% within %.1f" $starting $target_utilization $utilization_tolerance]
+  fail [format "starting utilization %.2f%%, target %.2f%% within %.1f" $starting $target_utilization $utilization_tolerance]
 } else {
   pass [format "starting utilization %.2f%%" $starting]
 }
@@ -90,51 +106,143 @@ if {abs($aspect_now - $target_aspect) > 0.01} {
   pass [format "core aspect %.3f" $aspect_now]
 }
 
-# macro rows, orientation and grid
+# macro places derived from the core setting, as the floorplan puts them
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set grid [$tech getManufacturingGrid]
-foreach {name target} $macro_rows {
-  lassign $target row orientation
-  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "*${name}*"]
+set macro_names [lmap inst $macros {$inst getName}]
+set macro_of [dict create]
+foreach name [concat $north_macros $south_west_macros $south_east_macros] {
+  set found [lsearch -all -inline -glob $macro_names "*${name}*"]
   if {[llength $found] != 1} {
     fail "[llength $found] macros match $name"
     continue
   }
-  set inst [$block findInst [lindex $found 0]]
+  dict set macro_of $name [$block findInst [lindex $found 0]]
+}
+proc snap {value} {
+  global manufacturing_grid dbu
+  expr {round(round($value / $manufacturing_grid) * $manufacturing_grid * $dbu)}
+}
+proc planned_box {name lx ly} {
+  global plan macro_of
+  if {![dict exists $macro_of $name]} {
+    return
+  }
+  set master [[dict get $macro_of $name] getMaster]
+  set x [snap $lx]
+  set y [snap $ly]
+  dict set plan $name box [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+  dict set plan $name inst [dict get $macro_of $name]
+}
+proc master_um {name side} {
+  global macro_of
+  if {![dict exists $macro_of $name]} {
+    return 0.0
+  }
+  um [[[dict get $macro_of $name] getMaster] get$side]
+}
+
+set plan [dict create]
+lassign $core_area core_lx core_ly core_ux core_uy
+set north_west [lindex $north_macros 0]
+set north_east [lindex $north_macros 1]
+set south_west [lindex $south_west_macros 0]
+planned_box $north_west [expr {$core_lx + $macro_halo}] \
+  [expr {$core_uy - $macro_halo - [master_um $north_west Height]}]
+planned_box $north_east [expr {$core_ux - $macro_halo - [master_um $north_east Width]}] \
+  [expr {$core_uy - $macro_halo - [master_um $north_east Height]}]
+planned_box $south_west [expr {$core_lx + $macro_halo}] [expr {$core_ly + $macro_halo}]
+set orientations [dict create $north_west R0 $north_east R0 $south_west MX]
+set x [expr {$core_ux - $macro_halo}]
+if {[info exists profile_channel]} {
+  set y [expr {$core_ly + $macro_halo}]
+  foreach name $south_east_macros {
+    planned_box $name [expr {$x - [master_um $name Width]}] $y
+    set y [expr {$y + [master_um $name Height] + $profile_channel}]
+    dict set orientations $name MX
+  }
+} else {
+  foreach name [lreverse $south_east_macros] {
+    set x [expr {$x - [master_um $name Width]}]
+    planned_box $name $x [expr {$core_ly + $macro_halo}]
+    set x [expr {$x - 2 * $macro_halo}]
+    dict set orientations $name MX
+  }
+}
+
+# macro orientation, place and grid
+set grid [$tech getManufacturingGrid]
+dict for {name target} $orientations {
+  if {![dict exists $plan $name]} {
+    continue
+  }
+  set inst [dict get $plan $name inst]
   set box [$inst getBBox]
-  set side [expr {([$box yMin] + [$box yMax]) / 2 > $middle ? "north" : "south"}]
-  if {[$inst getOrient] ne $orientation} {
-    fail "$name has orientation [$inst getOrient], target $orientation"
-  } elseif {$side ne $row} {
-    fail "$name lies in the $side row, target $row"
+  lassign [dict get $plan $name box] lx ly
+  if {[$inst getOrient] ne $target} {
+    fail "$name has orientation [$inst getOrient], target $target"
+  } elseif {[$box xMin] != $lx || [$box yMin] != $ly} {
+    fail [format "%s lies at %.3f %.3f um, target %.3f %.3f from the core" $name [um [$box xMin]] [um [$box yMin]] \
+      [um $lx] [um $ly]]
   } elseif {[$box xMin] % $grid || [$box yMin] % $grid} {
     fail "$name is off the manufacturing grid"
   } else {
-    pass "$name $row [$inst getOrient]"
+    pass [format "%s %s at %.3f %.3f um" $name $target [um $lx] [um $ly]]
+  }
+}
+if {[llength $macros] != [dict size $orientations]} {
+  fail "[llength $macros] macros in the layout, [dict size $orientations] in the plan"
+}
+
+# the channel between the stacked profile macros, as placed
+if {[info exists profile_channel] && [dict exists $plan [lindex $south_east_macros 0]] &&
+    [dict exists $plan [lindex $south_east_macros 1]]} {
+  lassign $south_east_macros lower upper
+  set channel [um [expr {[[[dict get $plan $upper inst] getBBox] yMin] - [[[dict get $plan $lower inst] getBBox] yMax]}]]
+  if {abs($channel - $profile_channel) > 1e-6} {
+    fail [format "profile channel of %.2f um between %s and %s, target %.1f" $channel $lower $upper $profile_channel]
+  } else {
+    pass [format "profile channel of %.2f um between %s and %s" $channel $lower $upper]
   }
 }
 if {$macro_halo < $target_halo} {
   fail "the flow's halo is $macro_halo um, target $target_halo"
 }
 
-# keep-outs
-set halo [expr {round($target_halo * $dbu)}]
-set intruders 0
+# keep-outs, without the spare cells
+set spares 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+  if {[string match $spare_pattern [$inst getName]]} {
+    incr spares
+    if {[$inst findITerm $scan_data_pin] ne "NULL"} {
+      incr spare_flops
+    }
+  }
+}
+puts "spare cells ($spare_pattern) left out: $spares, $spare_flops of them scan flops"
+
+proc overlaps {box lx ly ux uy} {
+  expr {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy}
+}
+set cells [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [string match $spare_pattern [$inst getName]]} {
     continue
   }
+  set inst
+}]
+set halo [expr {round($target_halo * $dbu)}]
+set intruders 0
+foreach inst $cells {
   set box [$inst getBBox]
   foreach macro $macros {
     set keep [$macro getBBox]
-    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
-        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+    if {[overlaps $box [expr {[$keep xMin] - $halo}] [expr {[$keep yMin] - $halo}] [expr {[$keep xMax] + $halo}] \
+        [expr {[$keep yMax] + $halo}]]} {
       incr intruders
       if {$intruders <= 5} {
         puts "  [$inst getName] lies in the halo of [$macro getName]"
@@ -148,7 +256,64 @@ if {$intruders} {
   pass "macro halos are clear"
 }
 
-# pin sides
+# slots between planned halos narrower than a channel, which the floorplan blocks
+if {[info exists macro_min_channel]} {
+  set flow_halo [expr {round($macro_halo * $dbu)}]
+  set keepouts {}
+  dict for {name planned} $plan {
+    lassign [dict get $planned box] lx ly ux uy
+    lappend keepouts [list $name [expr {max($lx - $flow_halo, [$core xMin])}] [expr {max($ly - $flow_halo, [$core yMin])}] \
+      [expr {min($ux + $flow_halo, [$core xMax])}] [expr {min($uy + $flow_halo, [$core yMax])}]]
+  }
+  set limit [expr {$macro_min_channel * $dbu}]
+  set slots {}
+  foreach first $keepouts {
+    foreach second $keepouts {
+      lassign $first name1 lx1 ly1 ux1 uy1
+      lassign $second name2 lx2 ly2 ux2 uy2
+      set gap_x [expr {$lx2 - $ux1}]
+      set gap_y [expr {$ly2 - $uy1}]
+      if {$gap_x > 0 && $gap_x < $limit && min($uy1, $uy2) > max($ly1, $ly2)} {
+        lappend slots [list "$name1 and $name2" $ux1 [expr {max($ly1, $ly2)}] $lx2 [expr {min($uy1, $uy2)}]]
+      } elseif {$gap_y > 0 && $gap_y < $limit && min($ux1, $ux2) > max($lx1, $lx2)} {
+        lappend slots [list "$name1 and $name2" [expr {max($lx1, $lx2)}] $uy1 [expr {min($ux1, $ux2)}] $ly2]
+      }
+    }
+  }
+  foreach slot $slots {
+    lassign $slot between lx ly ux uy
+    set width [um [expr {min($ux - $lx, $uy - $ly)}]]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] <= $lx && [$box yMin] <= $ly && [$box xMax] >= $ux && [$box yMax] >= $uy} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      fail [format "the slot of %.2f um between %s has no placement blockage" $width $between]
+    }
+    set inside 0
+    foreach inst $cells {
+      if {[overlaps [$inst getBBox] $lx $ly $ux $uy]} {
+        incr inside
+        if {$inside <= 5} {
+          puts "  [$inst getName] lies in the blocked slot between $between"
+        }
+      }
+    }
+    if {$inside} {
+      fail "$inside cells in the blocked slot between $between"
+    } elseif {$blocked} {
+      pass [format "slot of %.2f um between %s blocked and clear" $width $between]
+    }
+  }
+  if {![llength $slots]} {
+    pass "no slot between halos narrower than $macro_min_channel um"
+  }
+}
+
+# pin edges and ranges, as the floorplan constrains them
 proc pin_edge {bterm} {
   global die
   set box [$bterm getBBox]
@@ -157,6 +322,28 @@ proc pin_edge {bterm} {
   if {[$box yMin] <= [$die yMin]} { return south }
   if {[$box yMax] >= [$die yMax]} { return north }
   return inside
+}
+set ranges [dict create]
+if {[dict exists $plan $south_west] && [dict exists $plan $north_west]} {
+  set flow_halo [expr {round($macro_halo * $dbu)}]
+  set band_ly [snap [expr {$core_ly + 2 * $macro_halo + [master_um $south_west Height]}]]
+  set band_uy [snap [expr {$core_uy - 2 * $macro_halo - [master_um $north_west Height]}]]
+  set east_ly $band_ly
+  set gap_ux [snap $core_ux]
+  foreach name $south_east_macros {
+    if {![dict exists $plan $name]} {
+      continue
+    }
+    lassign [dict get $plan $name box] lx ly ux uy
+    if {[info exists profile_channel]} {
+      set east_ly [expr {max($east_ly, $uy + $flow_halo)}]
+    }
+    set gap_ux [expr {min($gap_ux, $lx - $flow_halo)}]
+  }
+  set gap_lx [expr {[lindex [dict get $plan $south_west box] 2] + $flow_halo}]
+  dict set ranges west [list $band_ly $band_uy]
+  dict set ranges east [list $east_ly $band_uy]
+  dict set ranges south [list $gap_lx $gap_ux]
 }
 set misplaced 0
 set checked 0
@@ -175,22 +362,34 @@ foreach bterm [$block getBTerms] {
   }
   incr checked
   set edge [pin_edge $bterm]
+  set box [$bterm getBBox]
+  set along [expr {$edge eq "south" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
   if {$target eq ""} {
     fail "port $name has no edge in the plan"
     incr misplaced
   } elseif {$edge ne $target} {
     fail "port $name is on the $edge edge, target $target"
     incr misplaced
+  } elseif {![dict exists $ranges $edge]} {
+    fail "port $name has no range on the $edge edge"
+    incr misplaced
+  } elseif {$along < [lindex [dict get $ranges $edge] 0] || $along > [lindex [dict get $ranges $edge] 1]} {
+    lassign [dict get $ranges $edge] low high
+    fail [format "port %s at %.3f um on the %s edge, outside %.3f to %.3f" $name [um $along] $edge [um $low] [um $high]]
+    incr misplaced
   }
 }
 if {!$misplaced} {
-  pass "$checked ports on their edges"
+  pass "$checked ports on their edges and in their ranges"
+  dict for {edge range} $ranges {
+    puts [format "  %s %.3f to %.3f um" $edge {*}[lmap value $range {um $value}]]
+  }
 }
 
 # scan chains from each scan_in to its scan_out
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm $scan_data_pin] ne "NULL"} {
+  if {[$inst findITerm $scan_data_pin] ne "NULL" && ![string match $spare_pattern [$inst getName]]} {
     dict set scan_flops $inst 1
   }
 }
@@ -232,6 +431,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
           set out_port [$port getName]
         }
       }
+      break
+    }
+    if {[string match $spare_pattern [$next getName]]} {
+      fail "chain $chain runs into the spare flop [$next getName]"
       break
     }
     if {[dict exists $stitched $next]} {

@@ -1,0 +1,58 @@
+# own checks of the compact derivative, each run by its second make on the placed or the final layout
+
+COMPACT_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
+COMPACT_INPUTS := $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RTL)
+# the derivative has no extraction with sign-off's rules and corner scales yet, so the final checks read the
+# flow's extraction unless another SPEF is given
+COMPACT_SPEF ?= $(COMPACT_DIR)/final.spef
+# the derivative's RTL is release 1.1's, whose clock gates already take the three registers that release 1.0
+# leaves on the free clock, so the gating check judges it as a layout after the change
+COMPACT_CHECKS := CHECK_DEF=$(COMPACT_DIR)/final.def CHECK_NETLIST=$(COMPACT_DIR)/final.v CHECK_SPEF=$(COMPACT_SPEF) \
+  CHECK_DIR=$(COMPACT_DIR)/final_checks GATING_LAYOUT=eco SPARE_CASE_DEF=$(COMPACT_DIR)/final.def \
+  SPARE_CASE_SPEF=$(COMPACT_SPEF) EQUIV_DIR=$(abspath $(realpath build))/compact_final_eqcheck \
+  EQUIV_NETLIST=$(COMPACT_DIR)/final.v
+
+.PHONY: compact-check-floorplan compact-check-floorplan-case compact-check-scan compact-check-scan-case \
+  compact-equivalence compact-early own-checks-compact
+
+# placed layout
+compact-check-floorplan: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) check-floorplan
+
+# the derivative's own case, then the release's two cases on the derivative's layout and settings
+compact-check-floorplan-case: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) check-channel-case check-floorplan-case check-outline-case
+
+compact-check-scan: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) check-scan
+
+compact-check-scan-case: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) check-scan-case
+
+compact-equivalence: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) equivalence EQUIV_DIR=$(abspath $(realpath build))/compact_eqcheck
+
+compact-early: $(COMPACT_INPUTS) $(ECO_DIR)/design.json
+	$(COMPACT_MAKE) $(COMPACT_DIR)/3_place.def
+	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) --early $(COMPACT_DIR)/3_place.def --out build/signoff-compact-early
+
+# final layout
+own-checks-compact: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) check-stages check-fanout check-insertion check-scan check-reset check-gating $(COMPACT_CHECKS)
+	$(COMPACT_MAKE) check-spare-case $(COMPACT_CHECKS)
+	$(COMPACT_MAKE) equivalence $(COMPACT_CHECKS)
+
+# the case moves the upper profile macro 20 um down into the channel, pushes one cell into the lower macro's halo
+# and one into the blocked slot between the north macros, and moves an east port down beside the stack
+ifeq ($(FLOW_OVERRIDES),$(COMPACT_SETTINGS))
+.PHONY: check-channel-case
+check-channel-case: $(FLOW_DIR)/3_place.def
+	! LAYOUT_DEF=$(FLOW_DIR)/3_place.def CHECK_CASE=tests/cases/floorplan_compact_channel.tcl \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_channel_case.log
+	grep "u_prof1 lies at" $(FLOW_DIR)/check_channel_case.log
+	grep "profile channel of 80.00 um between u_prof0 and u_prof1, target 100.0" $(FLOW_DIR)/check_channel_case.log
+	grep -m 1 "lies in the halo of .*u_prof0" $(FLOW_DIR)/check_channel_case.log
+	grep "cells in the blocked slot between u_snap0 and u_snap1" $(FLOW_DIR)/check_channel_case.log
+	grep "port m_dsp_tvalid at .* on the east edge, outside" $(FLOW_DIR)/check_channel_case.log
+	@echo "check-channel-case: the check refused the narrowed channel, the cells in the keep-outs and the low port"
+endif

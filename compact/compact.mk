@@ -15,3 +15,4 @@ compact-place: $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RTL)
 
 compact: $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RTL)
 	$(COMPACT_MAKE) final
+include compact/checks.mk

@@ -347,10 +347,11 @@ band, east                 energy pipeline at the profile SRAMs' pins, Ec/Io, ra
                            output register at the east pins
 ========================== ==========================================================
 
-The south row is 784.48 + 2 x 416.64 = 1,617.8 um of macros. With the macros flush with
-the core's edges and 20 um halos, 79.5 um remain between the halos for the 36 south
-pins. Between the rows the band is 1,209.6 - 2 x 191.34 - 2 x 20 = 787 um high. Macros keep a 20 um halo, and their pin
-edges face the band, where the read registers and the hold buffers sit. The SRAMs block
+The south row is 784.48 + 2 x 416.64 = 1,617.8 um of macros. Every macro is placed one
+20 um halo inside the core's edge and keeps a 20 um halo, so 79.5 um remain between the
+halos for the 36 south pins. Between the rows the band is
+1,209.6 - 2 x (20 + 191.34 + 20) = 746.9 um high. The macros' pin edges face the band,
+where the read registers and the hold buffers sit. The SRAMs block
 Metal1 to Metal4, so no signal crosses a macro row.
 
 Pins: the front-end stream on the west edge, the DSP stream on the east edge, and the

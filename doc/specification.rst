@@ -28,6 +28,7 @@ input delay                                 3.0 ns front-end stream, 4.1 ns DSP 
 output delay                                4.1 ns
 clock insertion delay, slow corner          at most 2.7 ns to every flop and SRAM clock pin
 outline                                     rectangle, 1.5:1, 54% starting utilization
+                                            (64% in release 2.0)
 routing                                     signals Metal1 to Metal5, grid Metal5 and TopMetal1,
                                             nothing on TopMetal2
 static IR drop                              at most 3% of the supply on each rail
@@ -422,3 +423,180 @@ and stays out of the clock tree and the scan chains. Outputs are open. Instances
 named ``spare_CLUSTER_KIND`` (``spare_r2c5_nand2``, ``spare_x0_tielo1``), where the
 cluster is ``rRcC`` on the grid or ``x0`` in the pin gap. The clock gating, insertion
 delay and clock arrival scripts leave the pattern ``spare_*`` out.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0, ``srch_compact``, is the same design in a smaller outline for a cost-reduced
+chip. Its RTL is release 1.1's, that is release 1.0's RTL with the clock gating patch and
+``NUM_CORR`` = 24, synthesized as for release 1.1. It is not a change on an earlier
+layout. The flow's own stages lay the netlist out afresh, with the derivative's settings
+(``compact/settings.tcl``) read after the flow's and a build folder of its own
+(``build/compact``). Releases 1.0 and 1.1 still build exactly as released.
+
+The clock, modes, ports and their edges, port budgets, insertion delay limit, routing
+layers, IR drop limit and bench are those of release 1.1, and so are the clock tree,
+scan, broadcast cloning and power grid settings. The derivative has a sign-off
+configuration of its own (``srch_compact``) with locked limits of its own, among them a
+die area of at most 1,950,000 um2.
+
+Outline
+~~~~~~~
+
+The outline is a 1.5:1 rectangle sized for 64% starting utilization, the synthesized cell
+area plus the five macros over the core area, and it is frozen once set. The synthesis
+of the patched RTL gives 581,158.8 um2 of cells, and with the macros' 609,747.0 um2 that
+is 1,190,905.8 um2. At 64% the core needs 1,860,790 um2, which at 1.5:1 is 1,113.79 um
+high, or 294.65 rows of 3.78 um. The core is rounded up to 295 rows (1,115.10 um) and to
+3,485 sites of 0.48 um (1,672.80 um), the whole site nearest to 1.5 times its height.
+That gives 1,865,339 um2 at an aspect of 1.5001 and 63.84% starting utilization. The
+floorplan stage counts 581,315.6 um2 of cells in the same netlist and reports 63.85%.
+
+The margins are those of release 1.0: 10.08 um on the west and east and 11.34 um on the
+south and north, which keep the core's corner on the site and track grids (21 steps of
+0.48 um and 27 steps of 0.42 um). The die is 1,692.96 x 1,137.78 um, 14.9% smaller than
+release 1.0's.
+
+============= ======================== ========================
+Figure        Release 1.0 and 1.1      Release 2.0
+============= ======================== ========================
+die           1,837.44 x 1,232.28 um   1,692.96 x 1,137.78 um
+die area      2,264,241 um2            1,926,216 um2
+core          1,817.28 x 1,209.60 um   1,672.80 x 1,115.10 um
+rows, sites   320, 3,786               295, 3,485
+core area     2,198,182 um2            1,865,339 um2
+starting      54.00%                   63.85%
+utilization
+============= ======================== ========================
+
+One more row gives the largest 1.5:1 outline on these grids within the die goal: 296
+rows and 3,496 sites, a core of 1,678.08 x 1,118.88 um at 63.44% and a die of 1,938,643
+um2. At 297 rows the die would be 1,951,659 um2. The larger outline was laid out as a
+trial and gave less setup slack than the frozen one (record: Compact floorplan trials).
+
+The outline is frozen. The derivative's settings hold the die and core as fixed numbers,
+and a later netlist is placed in the same outline.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's south row does not fit the smaller core. Its macros take 1,617.8 um, and
+since the flow places every macro one halo inside the core's edge, six halo widths of
+20 um come on top, 1,737.8 um against a core 1,672.80 um wide before any pin gap. The
+two profile SRAMs are therefore stacked in the south-east corner.
+
+=================== ========================================================================
+Region              Content
+=================== ========================================================================
+north row           ``u_snap0`` (west) and ``u_snap1`` (east), orientation R0, pins facing
+                    south
+south-west          ``u_snap2``, orientation MX, pins facing north
+south-east stack    ``u_prof0`` below ``u_prof1``, both MX with pins facing north, 100 um
+                    apart
+profile channel     rows between the two profile SRAMs' halos, open to the west, for
+                    ``u_prof0``'s read registers, hold buffers and tie cells
+south pin gap       between the halos of ``u_snap2`` and the stack, with the 36 south pins
+                    and two spare clusters
+band                between the macro rows, arranged as in release 1.0, with the energy
+                    pipeline at the profile SRAMs' pins and the output register at the east
+                    pins
+=================== ========================================================================
+
+============ ======== =========== ==================
+Instance     Macro    Orientation Lower left (um)
+============ ======== =========== ==================
+``u_snap0``  512x64   R0          30.08, 915.10
+``u_snap1``  512x64   R0          878.40, 915.10
+``u_snap2``  512x64   MX          30.08, 31.34
+``u_prof0``  512x32   MX          1,246.24, 31.34
+``u_prof1``  512x32   MX          1,246.24, 322.68
+============ ======== =========== ==================
+
+Each macro stands 20 um inside the core's edge (10.08 + 20 = 30.08 um from the die's west
+edge, 11.34 + 20 = 31.34 um from its south edge). The snapshot SRAMs are 784.48 x 191.34 um
+and the profile SRAMs 416.64 x 191.34 um. The upper profile SRAM starts 191.34 + 100 um
+above the lower one.
+
+The north macros stand 1,672.80 - 2 x (20 + 784.48) = 63.84 um apart, which leaves a slot
+of 23.84 um of rows between their halos. Cells in such a slot would be cut off from their
+logic, because the macros on both sides block Metal1 to Metal4, so the floorplan stage
+blocks every slot narrower than 50 um between halos (``macro_min_channel``). The south pin
+gap is 1,672.80 - (784.48 + 2 x 20) - (416.64 + 2 x 20) = 391.68 um between halos (x from
+834.56 to 1,226.24 um), where release 1.0 had 79.5 um.
+
+The band is 1,115.10 - 2 x (20 + 191.34 + 20) = 652.42 um high (y from 242.68 to
+895.10 um). The stack and its halos reach y = 11.34 + 20 + 2 x 191.34 + 100 + 20 =
+534.02 um, so the 35 DSP pins are placed on the east edge above it, over 361.08 um. The
+19 front-end pins take the west edge of the band.
+
+The lower profile SRAM's pins face the upper one. About 61 of them carry signals (9
+address, 24 data in, 24 data out, clock and three enables) and 119 are tied (the bit masks,
+the BIST port, A_DLY and the 8 unused data inputs), and every one of their nets leaves
+through the channel's west opening. The read data must be registered at the pins, since
+A_DOUT may drive at most 0.064 pF at the slow corner. With a channel of the two halos
+alone (40 um) no row lies near the pins, the nearest read register would sit in the band
+at the end of about 336 um of wire (about 65 fF), and global route was expected to
+overflow at the opening. The channel is therefore 100 um wide (``profile_channel``), which
+leaves 60 um of rows between the halos for the read registers, hold buffers and tie cells.
+A trial with 40 um did route in this flow, but the lower SRAM's read path was among its
+worst paths and the placer's estimate of its output load exceeded the limit (record:
+Compact floorplan trials).
+
+Free area and placement density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage reports the area left for cells: the core less each macro with its
+halo, clipped to the core, and less the blocked slot.
+
+============================================== ==========
+Area                                           um2
+============================================== ==========
+core, 1,672.80 x 1,115.10                      1,865,339
+snapshot SRAMs and halos, 3 x 824.48 x 231.34  -572,206
+profile SRAMs and halos, 2 x 456.64 x 231.34   -211,278
+north slot, 23.84 x 231.34                     -5,515
+free area                                      1,076,340
+============================================== ==========
+
+The synthesized cells fill 54.0% of it. Placement adds scan flops, port and tie buffers,
+broadcast copies and timing repair, 19% in the placement run on the frozen outline
+(694,538 um2 at the end of global placement). The placed cells then fill 0.652 of the free
+area that the placer counts (1,065,853 um2), and no lower density can be met. Release
+1.0's placement density of 0.62 lies below that, so the derivative's density is derived
+from its own free area and set to 0.70, about 0.05 above the minimum. At 0.66 the placer spreads the cells over nearly all of the free area and the
+wires grow, and 0.74 crowds the first global route (record: Compact floorplan trials).
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are part of the fresh layout, not added to a finished one. The placement stage
+adds them after scan stitching and tie repair, so that no spare flop joins a chain and every
+cluster keeps its own tie cells, and before detailed placement, which legalizes them, and
+the clock tree. Each cluster holds the cells of release 1.1's clusters (Engineering change
+of release 1.1), and the 34 clusters hold 306 gates and flops and 102 tie cells.
+
+The grid has 8 columns and 4 rows over the band, with centres at (c + 0.5) / 8 of the
+core's width and (r + 0.5) / 4 of the band's height. Its pitch is 1,672.80 / 8 = 209.1 um
+by 652.42 / 4 = 163.1 um, so no point of the band is farther than
+(104.55^2 + 81.55^2)^0.5 = 132.6 um from a centre. The centres of columns 6 and 7 in rows 0
+and 1 fall inside the halo of ``u_prof1``, and each moves to the nearest free point on the
+halo's edge. Those of row 0 go to the top of the profile channel and those of row 1 to the
+top of the stack. Two more clusters stand in the south pin gap, at a quarter and three
+quarters of its width and halfway between the core's edge and the band, so the gap's
+farthest corner is (97.92^2 + 115.67^2)^0.5 = 151.6 um from a centre. After detailed
+placement the stage measures every cell's distance to the nearest cluster and stops above
+155 um.
+
+Instances are named as in release 1.1, with the cluster ``rRcC`` on the grid and ``g0`` or
+``g1`` in the pin gap (``spare_r0c6_dff``, ``spare_g1_tielo2``). The spare flops' clock pins
+are tied low on purpose, so the placement stage lets a finding of its setup check stand
+when every pin that it lists is a spare cell's.
+
+Timing
+~~~~~~
+
+The derivative's flow times with the cut resistances of the kit's technology LEF (20 ohm
+per Via1 to Via4 cut), as sign-off's extraction does, in place of the platform settings'
+values, which are a tenth of these. Release 1.0's flow keeps the platform's values, so that
+its database stays as released. The flow's slack on the derivative therefore rests on the
+same via resistance as sign-off's.

@@ -214,3 +214,61 @@ is used by taking its inputs off the tie net and wiring them and its output in m
 spare flop used as a register needs a clock from a leaf of the tree (at most eight loads
 a net) and a reset from the block's reset tree. The spares appear in the netlists and the
 GDS. Release 1.1's abstract and mode SDCs are byte-identical to release 1.0's.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0, ``srch_compact``, is release 1.1's design laid out afresh in a smaller outline.
+Its ports, port budgets, pin layers, supply pins, modes and corners are those of release
+1.1, and so are the duties of the chip above. The outline, the pin positions, the macro
+arrangement, the clock tree and the spare clusters are its own, so its timing, clock
+arrival and power come from its own release build and are given in its release record.
+
+Outline and pins of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 1,692.96 x 1,137.78 um (1.926 mm2) and the core 1,672.80 x 1,115.10 um, with the
+core's corner at (10.08, 11.34) um as in release 1.0. Pins keep their edges and layers, and
+the pin placer sets each one's position within the span of its group, so the positions
+differ from release 1.1's. The abstract gives them.
+
+====== ============================================== ===== ====== ======================
+Edge   Pins                                           Count Layer  Span (um)
+====== ============================================== ===== ====== ======================
+west   ``s_fe_*``                                     19    Metal3 y 242.68 to 895.10
+east   ``m_dsp_*``                                    35    Metal3 y 534.02 to 895.10
+south  ``clk_core``, ``rst_n``, ``scan_en``,          36    Metal2 x 834.56 to 1,226.24
+       ``scan_mode``, ``scan_in[*]``, ``scan_out[*]``
+====== ============================================== ===== ====== ======================
+
+The east span starts above the stacked profile SRAMs, and the south span is the gap
+between ``u_snap2`` and the stack. The supply pins are TopMetal1 straps of release 1.1's
+width and pitch over the smaller core, and TopMetal2 stays free for the chip.
+
+Macro arrangement of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The snapshot SRAMs ``u_snap0`` and ``u_snap1`` stand in the north-west and north-east
+corners and ``u_snap2`` in the south-west corner, as in release 1.0. The profile SRAMs
+``u_prof0`` and ``u_prof1`` are stacked in the south-east corner, ``u_prof0`` below, with
+100 um between them for the lower one's read registers. Every macro stands 20 um inside
+the core's edge. The Herford-SRCH specification gives the positions and their derivation
+(Compact derivative, Macro arrangement).
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off writes the same files as for release 1.1 (see Views above) from the
+derivative's final layout into ``build/compact/handoff/``, with the same corners, modes,
+extraction rules and read-back checks. The abstract differs from release 1.1's in its size,
+pins and obstructions. The release record gives the views' checksums.
+
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 holds 34 clusters of the same cells as release 1.1: 32 on a grid of 8 columns
+by 4 rows over the band and 2 in the south pin gap, with every cell within 155 um of a
+cluster. Names follow release 1.1's pattern, with the gap clusters named ``g0`` and ``g1``
+(``spare_g0_dff``, ``spare_g0_tielo1_net``). Two of the grid's clusters stand in the rows
+between the profile SRAMs and two just above the stack, where the grid points fell inside
+a macro's halo.

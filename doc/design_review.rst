@@ -11,7 +11,8 @@ first implementation had been signed off. Each was worked through a directed tes
 the design as it then stood, and the design was changed where the test failed. The plan
 of release 1.1, the engineering change on release 1.0's layout, was reviewed once before
 the work, against the requirements, the plan and the repository as released, and gave
-the findings from 20 on.
+findings 20 to 22. The plan of the compact derivative, release 2.0, was reviewed once
+before its layout work and gave the findings from 23 on.
 
 Severity: high stops the block from working or from meeting a target; medium gives a
 wrong result in a reachable case; low is a gap in the documents.
@@ -240,3 +241,52 @@ wrong result in a reachable case; low is a gap in the documents.
      - the own checks on release 1.1's layout (``make own-checks-eco``), and
        ``make check-spare-case``, in which all three refuse a tied flop outside the
        pattern.
+   * - 23
+     - The profile SRAMs are stacked with a channel of their two halos alone (40 um). The
+       lower SRAM's 61 signal pins and 119 tied pins all leave through the channel's west
+       opening, where global route was expected to overflow, and no row lies near its
+       pins. Its read registers would sit in the band at the end of about 336 um of wire,
+       about 65 fF against the 0.064 pF limit of A_DOUT.
+     - high
+     - The SRAMs stand 100 um apart, which leaves 60 um of rows between the halos for the
+       lower SRAM's read registers, hold buffers and tie cells. A trial with the 40 um
+       channel routed without overflow in this flow, against the prediction, and the
+       placer's estimate put 0.11 pF on one of its A_DOUT pins (record: Compact floorplan
+       trials).
+     - global route of the derivative with no overflow, since the routing stage stops on
+       any; sign-off's electrical check on the lower profile SRAM's outputs
+   * - 24
+     - Release 1.0's south row needs 1,737.8 um of macros and halos before its pin gap,
+       against a core 1,672.8 um wide. Positions worked out with the macros flush with the
+       core's edge are 20 um off, since the flow places each macro one halo inside, and
+       leave the north macros 63.84 um apart, a slot of 23.84 um of rows between their
+       halos whose cells would be cut off from their logic. Release 1.0's placement density
+       of 0.62 lies below the derivative's minimum of about 0.65.
+     - medium
+     - The profile SRAMs are stacked in the south-east corner, every position is derived
+       with the flow's 20 um inset, a slot narrower than 50 um between halos is blocked,
+       and the placement density is derived from the free area that the floorplan stage
+       reports and set to 0.70.
+     - the floorplan stage's report of starting utilization and free area, and the
+       placement run's density and overflow (record: Compact floorplan trials)
+   * - 25
+     - Release 1.1's spare cells were added to a finished layout. In a layout built afresh,
+       spare flops that are present before scan stitching join the chains, tie repair
+       rewires the ties of spare inputs that are present before it, and the flops' tied
+       clock pins stop the placement stage's check for unclocked registers. The
+       derivative's south pin gap is also 391.68 um wide, where one cluster covered
+       release 1.1's 79.5 um.
+     - medium
+     - The placement stage adds the clusters after scan stitching and tie repair and
+       before detailed placement and the clock tree, each with ties of its own, lets a
+       finding of its setup check stand when it lists spare pins alone, puts two clusters
+       in the gap and stops if any cell lies farther than 155 um from a cluster.
+     - the scan order and shift checks on the derivative, and the spare and tie counts
+       (34 clusters, 306 gates and flops, 102 tie cells)
+   * - 26
+     - ``make ci`` took 17.6 to 22.8 minutes, over its 20-minute aim in two of three runs,
+       and a second layout with its own checks and bench would add to that.
+     - medium
+     - The derivative shares release 1.1's patched RTL, synthesis and bench run, so CI
+       adds no bench of its own for it, only its layout through placement.
+     - CI's run time on a clean clone, in the release 2.0 record

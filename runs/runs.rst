@@ -30,6 +30,11 @@ release 1.0, clean clone    e7c1431 sign-off     0.00      0.00   0.073  0      
 change, no repair           5fa8b81 sign-off     0.00      0.00   0.053  0         0        62%   750,630
 change with record          207b59e sign-off     0.00      0.00   0.073  0         0        62%   750,637
 release 1.1, clean clone    455a146 sign-off     0.00      0.00   0.073  0         0        62%   750,637
+compact A, density 0.70     ee69075 routed       0.00      0.00   0.083  0         0        73%   747,781
+compact B, 296 rows         ee69075 routed       0.00      0.00   0.091  0         0        72%   744,140
+compact A66, density 0.66   ee69075 routed       0.00      0.00   0.102  0         0        73%   747,467
+compact A74, density 0.74   ee69075 routed       0.00      0.00   0.086  0         0        73%   743,523
+compact C40, channel 40 um  ee69075 routed       0.00      0.00   0.097  0         0        73%   748,516
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -49,6 +54,7 @@ Records:
 - Closure on the frozen outline
 - Release 1.0
 - Release 1.1
+- Compact floorplan trials
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the
@@ -58,3 +64,8 @@ Release 1.1 is an engineering change on release 1.0's routed database, made by t
 scripts of ``eco/`` with the RTL change as a patch. Its rows are the sign-off runs of its
 own configuration (``srch-eco``): the first two on the working trees of the named
 commits, the first of them before the change had a repair stage.
+
+The compact rows are the floorplan trials of release 2.0, the compact derivative, laid out
+afresh from release 1.1's patched RTL at four threads and routed through the flow's final
+stage. Their setup slack was +0.49 to +0.85 ns at the final stage and -0.06 to +0.36 ns at
+placement, and the frozen outline at density 0.70 was kept.

@@ -313,9 +313,14 @@ $(HANDOFF_DIR)/fanout_report.rpt: $(HANDOFF_DIR)/reports.sha256
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
 	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
-# the views of the released layout: release 1.1, the engineering change, by default, and release 1.0 on request
-.PHONY: handoff handoff-1.0 handoff-views check-handoff-case
-handoff: eco
+# the views of the released layouts: release 2.0, the compact derivative, by default, and releases 1.1 and 1.0 on
+# request
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views check-handoff-case
+handoff: compact
+	$(COMPACT_MAKE) handoff-views FLOW_DIR=$(COMPACT_ECO_DIR) HANDOFF_DIR=$(COMPACT_DIR)/handoff \
+	  $(addprefix -o ,$(COMPACT_OUTPUTS))
+
+handoff-1.1: eco
 	$(MAKE) --no-print-directory handoff-views FLOW_DIR=$(ECO_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
 	  $(addprefix -o ,$(ECO_OUTPUTS))
 

@@ -1,16 +1,12 @@
 # own checks of the compact derivative, each run by its second make on the placed or the final layout
 
-COMPACT_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
 COMPACT_INPUTS := $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RTL)
-# the derivative has no extraction with sign-off's rules and corner scales yet, so the final checks read the
-# flow's extraction unless another SPEF is given
-COMPACT_SPEF ?= $(COMPACT_DIR)/final.spef
 # the derivative's RTL is release 1.1's, whose clock gates already take the three registers that release 1.0
 # leaves on the free clock, so the gating check judges it as a layout after the change
-COMPACT_CHECKS := CHECK_DEF=$(COMPACT_DIR)/final.def CHECK_NETLIST=$(COMPACT_DIR)/final.v CHECK_SPEF=$(COMPACT_SPEF) \
-  CHECK_DIR=$(COMPACT_DIR)/final_checks GATING_LAYOUT=eco SPARE_CASE_DEF=$(COMPACT_DIR)/final.def \
-  SPARE_CASE_SPEF=$(COMPACT_SPEF) EQUIV_DIR=$(abspath $(realpath build))/compact_final_eqcheck \
-  EQUIV_NETLIST=$(COMPACT_DIR)/final.v
+COMPACT_CHECKS := CHECK_DEF=$(COMPACT_ECO_DIR)/final.def CHECK_NETLIST=$(COMPACT_ECO_DIR)/final.v \
+  CHECK_SPEF=$(COMPACT_ECO_DIR)/final_slow.spef CHECK_DIR=$(COMPACT_DIR)/final_checks GATING_LAYOUT=eco \
+  SPARE_CASE_DEF=$(COMPACT_ECO_DIR)/final.def SPARE_CASE_SPEF=$(COMPACT_ECO_DIR)/final_slow.spef \
+  EQUIV_DIR=$(abspath $(realpath build))/compact_final_eqcheck EQUIV_NETLIST=$(COMPACT_ECO_DIR)/final.v
 
 .PHONY: compact-check-floorplan compact-check-floorplan-case compact-check-scan compact-check-scan-case \
   compact-equivalence compact-early own-checks-compact
@@ -37,7 +33,7 @@ compact-early: $(COMPACT_INPUTS) $(ECO_DIR)/design.json
 	signoff run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) --early $(COMPACT_DIR)/3_place.def --out build/signoff-compact-early
 
 # final layout
-own-checks-compact: $(COMPACT_INPUTS)
+own-checks-compact: $(COMPACT_INPUTS) compact
 	$(COMPACT_MAKE) check-stages check-fanout check-insertion check-scan check-reset check-gating $(COMPACT_CHECKS)
 	$(COMPACT_MAKE) check-spare-case $(COMPACT_CHECKS)
 	$(COMPACT_MAKE) equivalence $(COMPACT_CHECKS)

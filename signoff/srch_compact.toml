@@ -4,8 +4,8 @@ design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/synth/srch.v"
-def = "build/compact/final.def"
-gds = "build/compact/final.gds"
+def = "build/compact/eco/final.def"
+gds = "build/compact/eco/final.gds"
 
 [[mode]]
 name = "func"

@@ -27,3 +27,17 @@ srch-eco,setup_slack_ns,0.681873
 srch-eco,synth_cells,33613
 srch-eco,timed_endpoints,29751
 srch-eco,wire_length_um,2.06631e+06
+srch_compact,bench_cell_cycles,1169
+srch_compact,cell_area_um2,747781
+srch_compact,core_area_um2,1.86534e+06
+srch_compact,die_area_um2,1.92622e+06
+srch_compact,excepted_endpoints,3190
+srch_compact,exceptions,8
+srch_compact,hold_slack_ns,0.07948
+srch_compact,max_delays_ns,58.138
+srch_compact,period_ns,8.138
+srch_compact,power_mw,36.3968
+srch_compact,setup_slack_ns,0.696603
+srch_compact,synth_cells,33613
+srch_compact,timed_endpoints,29751
+srch_compact,wire_length_um,1.96129e+06

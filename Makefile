@@ -202,9 +202,27 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-ci: function place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages check-stages-case \
-  check-scan check-scan-case check-reset check-reset-case check-sram-case check-insertion-case check-gating \
-  check-gating-case equivalence early bench-eco
+# the mutant run takes most of CI's time, so it runs in the background beside the other steps, which follow one
+# another. It takes THREADS (4) and a layout stage eight, so the two together stay within twelve threads. Its output
+# is kept in a log of its own and printed when both are done.
+CI_DIR := build/ci
+CI_STEPS := place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages \
+  check-stages-case check-scan check-scan-case check-reset check-reset-case check-sram-case check-insertion-case \
+  check-gating check-gating-case equivalence early bench-eco compact-place compact-check-floorplan \
+  compact-check-floorplan-case compact-check-scan compact-check-scan-case compact-equivalence compact-early
+
+ci:
+	rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	  ( $(MAKE) --no-print-directory function; status=$$?; echo "ci: function ended after $$SECONDS s"; exit $$status ) \
+	  > $(CI_DIR)/function.log 2>&1 & beside=$$!; \
+	  status=0; \
+	  for step in $(CI_STEPS); do \
+	    start=$$SECONDS; \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; break; }; \
+	    echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  done; \
+	  wait $$beside || { echo "ci: function failed"; status=1; }; \
+	  cat $(CI_DIR)/function.log; exit $$status
 	@echo "ci: every step passed"
 
 # the whole sign-off on the final layout, then the own checks on the same layout; a failing sign-off still

@@ -1,18 +1,23 @@
 Herford-SRCH integration notes
 ==============================
 
-``srch`` is delivered as a hard block for a flat placement in the chip. This is release
-1.1, commit 455a146, an engineering change on release 1.0 (commit e7c1431): three more registers behind
-clock gates and 33 clusters of spare cells, with the outline, pins, ports and every
-cell of release 1.0 unchanged. The figures below are from release 1.1's release build
-(the release 1.1 record in ``runs/``).
+``srch`` is delivered as a hard block for a flat placement in the chip. Three releases
+build from one checkout. Release 2.0 is the compact derivative ``srch_compact``: release
+1.1's design laid out afresh in a die of 1,692.96 x 1,137.78 um. Release 1.1 (commit
+455a146) is an engineering change on release 1.0 (commit e7c1431): three more registers
+behind clock gates and 33 clusters of spare cells, with the outline, pins, ports and every
+cell of release 1.0 unchanged. All three have the same ports, modes, corners and duties of
+the chip. The sections up to Spare cells describe release 1.1, with figures from its
+release build (the release 1.1 record in ``runs/``), and the last section gives release
+2.0's outline, pins, macros, views and figures.
 
 Views
 -----
 
-``make handoff`` builds release 1.1's views from the change's final layout into
-``build/eco/handoff/``, and ``make handoff-1.0`` builds release 1.0's from its final layout
-into ``build/handoff/``. Both sets have the same files. Corner names are those of the kit's
+``make handoff`` builds release 2.0's views from its final layout into
+``build/compact/handoff/``, ``make handoff-1.1`` builds release 1.1's from the change's final
+layout into ``build/eco/handoff/``, and ``make handoff-1.0`` builds release 1.0's from its
+final layout into ``build/handoff/``. The three sets have the same files. Corner names are those of the kit's
 libraries, and a dash means that the view holds for every corner or mode.
 
 ================================== ======= ===== ===============================================
@@ -259,9 +264,25 @@ Views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
 The hand-off writes the same files as for release 1.1 (see Views above) from the
-derivative's final layout into ``build/compact/handoff/``, with the same corners, modes,
-extraction rules and read-back checks. The abstract differs from release 1.1's in its size,
-pins and obstructions. The release record gives the views' checksums.
+derivative's final layout, the output of its ECO stage, into ``build/compact/handoff/``,
+with the same corners, modes, extraction rules and read-back checks. The abstract differs
+from release 1.1's in its size, pins and obstructions. The release record gives the views'
+checksums. The sessions that wrote release 2.0's views report these worst slacks:
+
+======= ======= ========== =========
+Mode    Corner  Setup (ns) Hold (ns)
+======= ======= ========== =========
+func    slow    +0.596     +0.274
+func    typical +2.166     +0.146
+func    fast    +2.733     +0.066
+shift   slow    +32.525    +0.277
+shift   typical +35.355    +0.146
+shift   fast    +36.983    +0.066
+======= ======= ========== =========
+
+Release 2.0's clock arrives later than release 1.1's: the mean arrival at its registers is
+1.52 ns at the slow corner, 0.98 ns typical and 0.66 ns fast (sign-off), so the chip's tree
+must be balanced to these figures for release 2.0.
 
 Spare cells of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -35,6 +35,8 @@ compact B, 296 rows         ee69075 routed       0.00      0.00   0.091  0      
 compact A66, density 0.66   ee69075 routed       0.00      0.00   0.102  0         0        73%   747,467
 compact A74, density 0.74   ee69075 routed       0.00      0.00   0.086  0         0        73%   743,523
 compact C40, channel 40 um  ee69075 routed       0.00      0.00   0.097  0         0        73%   748,516
+compact, first sign-off     585b4cb sign-off     0.00      0.00   0.079  0         0        73%   747,781
+compact with record         41d0bc3 sign-off     0.00      0.00   0.079  0         0        73%   747,781
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -68,4 +70,9 @@ commits, the first of them before the change had a repair stage.
 The compact rows are the floorplan trials of release 2.0, the compact derivative, laid out
 afresh from release 1.1's patched RTL at four threads and routed through the flow's final
 stage. Their setup slack was +0.49 to +0.85 ns at the final stage and -0.06 to +0.36 ns at
-placement, and the frozen outline at density 0.70 was kept.
+placement, and the frozen outline at density 0.70 was kept. The next two rows are the
+sign-off runs of ``srch_compact`` on working trees at eight threads: the first on the
+routed database before the derivative had its ECO stage, which passed every check but the
+record (no row yet), the second on the ECO stage's output, which repaired nothing
+(setup +0.596 ns and hold +0.078 ns on its extraction, margins 0.05 and 0.07 ns) and wrote
+the derivative's rows in ``signoff.csv``.

@@ -287,6 +287,8 @@ wrong result in a reachable case; low is a gap in the documents.
      - ``make ci`` took 17.6 to 22.8 minutes, over its 20-minute aim in two of three runs,
        and a second layout with its own checks and bench would add to that.
      - medium
-     - The derivative shares release 1.1's patched RTL, synthesis and bench run, so CI
-       adds no bench of its own for it, only its layout through placement.
-     - CI's run time on a clean clone, in the release 2.0 record
+     - The bench, coverage and mutant run goes in the background, beside the other steps,
+       which now take the derivative's synthesis and flow through placement, its
+       floorplan and scan checks with their cases, equivalence and early sign-off run.
+       The derivative shares release 1.1's patched RTL, synthesis and bench run.
+     - CI's run time on a clean clone with an empty home, in the release 2.0 record

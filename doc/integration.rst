@@ -2,8 +2,8 @@ Herford-SRCH integration notes
 ==============================
 
 ``srch`` is delivered as a hard block for a flat placement in the chip. Three releases
-build from one checkout. Release 2.0 is the compact derivative ``srch_compact``: release
-1.1's design laid out afresh in a die of 1,692.96 x 1,137.78 um. Release 1.1 (commit
+build from one checkout. Release 2.0, commit cc52bc1, is the compact derivative
+``srch_compact``: release 1.1's design laid out afresh in a die of 1,692.96 x 1,137.78 um. Release 1.1 (commit
 455a146) is an engineering change on release 1.0 (commit e7c1431): three more registers
 behind clock gates and 33 clusters of spare cells, with the outline, pins, ports and every
 cell of release 1.0 unchanged. All three have the same ports, modes, corners and duties of
@@ -267,7 +267,8 @@ The hand-off writes the same files as for release 1.1 (see Views above) from the
 derivative's final layout, the output of its ECO stage, into ``build/compact/handoff/``,
 with the same corners, modes, extraction rules and read-back checks. The abstract differs
 from release 1.1's in its size, pins and obstructions. The release record gives the views'
-checksums. The sessions that wrote release 2.0's views report these worst slacks:
+checksums. The sessions that wrote release 2.0's views in its release build report these
+worst slacks:
 
 ======= ======= ========== =========
 Mode    Corner  Setup (ns) Hold (ns)

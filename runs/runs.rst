@@ -37,6 +37,7 @@ compact A74, density 0.74   ee69075 routed       0.00      0.00   0.086  0      
 compact C40, channel 40 um  ee69075 routed       0.00      0.00   0.097  0         0        73%   748,516
 compact, first sign-off     585b4cb sign-off     0.00      0.00   0.079  0         0        73%   747,781
 compact with record         41d0bc3 sign-off     0.00      0.00   0.079  0         0        73%   747,781
+release 2.0, clean clone    cc52bc1 sign-off     0.00      0.00   0.079  0         0        73%   747,781
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -57,6 +58,7 @@ Records:
 - Release 1.0
 - Release 1.1
 - Compact floorplan trials
+- Release 2.0
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the
@@ -75,4 +77,4 @@ sign-off runs of ``srch_compact`` on working trees at eight threads: the first o
 routed database before the derivative had its ECO stage, which passed every check but the
 record (no row yet), the second on the ECO stage's output, which repaired nothing
 (setup +0.596 ns and hold +0.078 ns on its extraction, margins 0.05 and 0.07 ns) and wrote
-the derivative's rows in ``signoff.csv``.
+the derivative's rows in ``signoff.csv``. The last row is release 2.0's release build.

@@ -600,3 +600,15 @@ per Via1 to Via4 cut), as sign-off's extraction does, in place of the platform s
 values, which are a tenth of these. Release 1.0's flow keeps the platform's values, so that
 its database stays as released. The flow's slack on the derivative therefore rests on the
 same via resistance as sign-off's.
+
+ECO stage
+~~~~~~~~~
+
+The derivative's last stage works on its routed database with the scripts of release
+1.1's change. It extracts the layout with sign-off's rules and corner scales
+(capacitance x 1.12 at the slow corner and x 0.88 at the fast), and where setup slack
+falls below 0.05 ns or hold slack below 0.07 ns at either corner, or an electrical limit
+is broken, it adds buffers alone, with every existing cell fixed, and routes the changed
+nets again. Its output, extracted once more, is the final layout that sign-off, the own
+checks and the hand-off read. On release 2.0 it found setup +0.596 ns and hold +0.078 ns
+and added nothing (release 2.0 record).

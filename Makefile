@@ -209,7 +209,8 @@ CI_DIR := build/ci
 CI_STEPS := place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages \
   check-stages-case check-scan check-scan-case check-reset check-reset-case check-sram-case check-insertion-case \
   check-gating check-gating-case equivalence early bench-eco compact-place compact-check-floorplan \
-  compact-check-floorplan-case compact-check-scan compact-check-scan-case compact-equivalence compact-early
+  compact-check-floorplan-case compact-check-scan compact-check-scan-case compact-check-spare-case compact-equivalence \
+  compact-early
 
 ci:
 	rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \

@@ -9,7 +9,7 @@ COMPACT_CHECKS := CHECK_DEF=$(COMPACT_ECO_DIR)/final.def CHECK_NETLIST=$(COMPACT
   EQUIV_DIR=$(abspath $(realpath build))/compact_final_eqcheck EQUIV_NETLIST=$(COMPACT_ECO_DIR)/final.v
 
 .PHONY: compact-check-floorplan compact-check-floorplan-case compact-check-scan compact-check-scan-case \
-  compact-equivalence compact-early own-checks-compact
+  compact-check-spare-case compact-equivalence compact-early own-checks-compact
 
 # placed layout
 compact-check-floorplan: $(COMPACT_INPUTS)
@@ -24,6 +24,10 @@ compact-check-scan: $(COMPACT_INPUTS)
 
 compact-check-scan-case: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) check-scan-case
+
+# the placement stage again, in a folder of its own, with a spare reach that the clusters cannot give
+compact-check-spare-case: $(COMPACT_INPUTS)
+	$(COMPACT_MAKE) check-spare-reach-case
 
 compact-equivalence: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) equivalence EQUIV_DIR=$(abspath $(realpath build))/compact_eqcheck
@@ -51,4 +55,14 @@ check-channel-case: $(FLOW_DIR)/3_place.def
 	grep "cells in the blocked slot between u_snap0 and u_snap1" $(FLOW_DIR)/check_channel_case.log
 	grep "port m_dsp_tvalid at .* on the east edge, outside" $(FLOW_DIR)/check_channel_case.log
 	@echo "check-channel-case: the check refused the narrowed channel, the cells in the keep-outs and the low port"
+
+.PHONY: check-spare-reach-case
+check-spare-reach-case: $(FLOW_DIR)/2_pdn.odb
+	rm -rf $(FLOW_DIR)/spare_case
+	mkdir -p $(FLOW_DIR)/spare_case
+	cp $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/spare_case/
+	! FLOW_DIR=$(FLOW_DIR)/spare_case FLOW_OVERRIDES=tests/cases/compact_short_spare_reach.tcl \
+	  $(PNR) -log $(FLOW_DIR)/spare_case/3_place.log flow/place.tcl > /dev/null
+	grep "spares: a cell lies farther than 100 um from a spare cluster" $(FLOW_DIR)/spare_case/3_place.log
+	@echo "check-spare-reach-case: the placement stage refused the short spare reach"
 endif

@@ -25,9 +25,10 @@ compact-check-scan: $(COMPACT_INPUTS)
 compact-check-scan-case: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) check-scan-case
 
-# the placement stage again, in a folder of its own, with a spare reach that the clusters cannot give
+# the placement stage again, in folders of its own, with a spare reach that the clusters cannot give, and with a
+# functional flop whose clock is cut, which its setup check must not let stand beside the spare flops
 compact-check-spare-case: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) check-spare-reach-case
+	$(COMPACT_MAKE) check-spare-reach-case check-unclocked-case
 
 compact-equivalence: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) equivalence EQUIV_DIR=$(abspath $(realpath build))/compact_eqcheck
@@ -65,4 +66,15 @@ check-spare-reach-case: $(FLOW_DIR)/2_pdn.odb
 	  $(PNR) -log $(FLOW_DIR)/spare_case/3_place.log flow/place.tcl > /dev/null
 	grep "spares: a cell lies farther than 100 um from a spare cluster" $(FLOW_DIR)/spare_case/3_place.log
 	@echo "check-spare-reach-case: the placement stage refused the short spare reach"
+
+.PHONY: check-unclocked-case
+check-unclocked-case: $(FLOW_DIR)/2_pdn.odb
+	rm -rf $(FLOW_DIR)/unclocked_case
+	mkdir -p $(FLOW_DIR)/unclocked_case
+	cp $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/unclocked_case/
+	! FLOW_DIR=$(FLOW_DIR)/unclocked_case CHECK_CASE=tests/cases/placement_unclocked_flop.tcl \
+	  $(PNR) -log $(FLOW_DIR)/unclocked_case/3_place.log flow/place.tcl > /dev/null
+	grep "^case: .* has no clock" $(FLOW_DIR)/unclocked_case/3_place.log
+	grep "place: check_setup found unconstrained or unclocked points" $(FLOW_DIR)/unclocked_case/3_place.log
+	@echo "check-unclocked-case: the placement stage refused the unclocked flop beside the spare flops"
 endif

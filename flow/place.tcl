@@ -76,6 +76,11 @@ foreach inst [$block getInsts] {
   lappend macro_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# a case may change the layout here, to show the checks below refusing it
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
 # timing at the slow corner
 estimate_parasitics -placement
 file mkdir $flow_dir/reports

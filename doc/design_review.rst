@@ -281,8 +281,10 @@ wrong result in a reachable case; low is a gap in the documents.
        before detailed placement and the clock tree, each with ties of its own, lets a
        finding of its setup check stand when it lists spare pins alone, puts two clusters
        in the gap and stops if any cell lies farther than 155 um from a cluster.
-     - the scan order and shift checks on the derivative, and the spare and tie counts
-       (34 clusters, 306 gates and flops, 102 tie cells)
+     - the scan order and shift checks on the derivative, the spare and tie counts
+       (34 clusters, 306 gates and flops, 102 tie cells), and the placement stage's two
+       cases (``make compact-check-spare-case``): a spare reach of 100 um, and a
+       functional flop without a clock beside the spare flops
    * - 26
      - ``make ci`` took 17.6 to 22.8 minutes, over its 20-minute aim in two of three runs,
        and a second layout with its own checks and bench would add to that.

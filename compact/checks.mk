@@ -6,7 +6,7 @@ COMPACT_INPUTS := $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_RTL)
 COMPACT_CHECKS := CHECK_DEF=$(COMPACT_ECO_DIR)/final.def CHECK_NETLIST=$(COMPACT_ECO_DIR)/final.v \
   CHECK_SPEF=$(COMPACT_ECO_DIR)/final_slow.spef CHECK_DIR=$(COMPACT_DIR)/final_checks GATING_LAYOUT=eco \
   SPARE_CASE_DEF=$(COMPACT_ECO_DIR)/final.def SPARE_CASE_SPEF=$(COMPACT_ECO_DIR)/final_slow.spef \
-  EQUIV_DIR=$(abspath $(realpath build))/compact_final_eqcheck EQUIV_NETLIST=$(COMPACT_ECO_DIR)/final.v
+  EQUIV_DIR=$(abspath $(realpath build))/compact_final_equivalence EQUIV_NETLIST=$(COMPACT_ECO_DIR)/final.v
 
 .PHONY: compact-check-floorplan compact-check-floorplan-case compact-check-scan compact-check-scan-case \
   compact-check-spare-case compact-equivalence compact-early own-checks-compact
@@ -31,7 +31,7 @@ compact-check-spare-case: $(COMPACT_INPUTS)
 	$(COMPACT_MAKE) check-spare-reach-case check-unclocked-case
 
 compact-equivalence: $(COMPACT_INPUTS)
-	$(COMPACT_MAKE) equivalence EQUIV_DIR=$(abspath $(realpath build))/compact_eqcheck
+	$(COMPACT_MAKE) equivalence EQUIV_DIR=$(abspath $(realpath build))/compact_equivalence
 
 compact-early: $(COMPACT_INPUTS) $(ECO_DIR)/design.json
 	$(COMPACT_MAKE) $(COMPACT_DIR)/3_place.def

@@ -121,7 +121,7 @@ ECO_SUBMAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_OUTPUTS) $(ECO_
   $(FLOW_DIR)/3_place.def $(ECO_SYNTH_DIR)/$(DESIGN).v)
 ECO_CHECKS := CHECK_DEF=$(ECO_DIR)/final.def CHECK_NETLIST=$(ECO_DIR)/final.v CHECK_SPEF=$(ECO_DIR)/final_slow.spef \
   CHECK_DIR=$(ECO_DIR)/checks GATING_LAYOUT=eco RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_SYNTH_DIR) \
-  EQUIV_DIR=$(abspath $(realpath build))/eco_eqcheck EQUIV_NETLIST=$(ECO_DIR)/final.v
+  EQUIV_DIR=$(abspath $(realpath build))/eco_equivalence EQUIV_NETLIST=$(ECO_DIR)/final.v
 
 .PHONY: own-checks-eco
 own-checks-eco: $(ECO_OUTPUTS)

@@ -215,8 +215,9 @@ the spare flops, 19 s), equivalence of its placed netlist (121 s) and its early 
 The commits between cc52bc1 and f946a83 that touch more than documents add the two
 placement cases: ``flow/place.tcl`` gained the hook through which a case changes the
 placed layout, and CI runs the cases. Releases 1.0 and 2.0 were built again from
-f946a83 in the working tree, and their final DEFs kept the checksums above. Commits
-after f946a83 change only documents and records.
+f946a83 in the working tree, and their final DEFs kept the checksums above. After
+f946a83, commit 7ac70fb renames the scratch folders of two equivalence runs, and the
+other commits change only documents and records.
 
 Not checked
 -----------

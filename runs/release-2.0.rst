@@ -212,6 +212,9 @@ placement stage (a spare reach of 100 um, and a functional flop without a clock 
 the spare flops, 19 s), equivalence of its placed netlist (121 s) and its early run
 (62 s). An earlier run on 4b43513, before those two cases, took 14.9 minutes.
 
+It passed again on commit d378ec5, the last change to anything but documents and records,
+in 14.4 minutes, with the mutant run at 864 s and the other steps at 704 s.
+
 The commits between cc52bc1 and f946a83 that touch more than documents add the two
 placement cases: ``flow/place.tcl`` gained the hook through which a case changes the
 placed layout, and CI runs the cases. Releases 1.0 and 2.0 were built again from

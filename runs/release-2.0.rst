@@ -212,7 +212,7 @@ placement stage (a spare reach of 100 um, and a functional flop without a clock 
 the spare flops, 19 s), equivalence of its placed netlist (121 s) and its early run
 (62 s). An earlier run on 4b43513, before those two cases, took 14.9 minutes.
 
-It passed again on commit d378ec5, the last change to anything but documents and records,
+It passed again on commit d378ec5, which holds every later change to scripts and make files,
 in 14.4 minutes, with the mutant run at 864 s and the other steps at 704 s.
 
 The commits between cc52bc1 and f946a83 that touch more than documents add the two

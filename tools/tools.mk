@@ -62,3 +62,6 @@ tools-check:
 
 # a four-state simulation, with the words TOP SOURCES.. PLUSARGS..; the kit's cell models run without their timing
 SIM_RUN = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify --top
+
+# the same simulation with every register started at zero, as the sign-off command's two-state runs start
+SIM_ZERO_RUN = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify --x-initial 0 --top

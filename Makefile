@@ -375,3 +375,4 @@ check-handoff-case: $(HANDOFF_DIR)/check.log
 
 include eco/eco.mk
 include compact/compact.mk
+include scripts/power.mk

@@ -38,7 +38,7 @@ if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
 }
 
 set stages {
-  E1 {u_energy.ring_q*/D u_energy.e1_*/D}
+  E1 {u_energy.ring_q*/D u_energy.g_ring*/D u_energy.e1_*/D}
   read {u_energy.prof_rdata_q*/D}
   E2 {u_energy.u_prof*.u_sram/A_DIN*}
 }

@@ -9,11 +9,6 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
 # clock tree
-# clusters of 8 keep every net of the tree within the kit's fanout limit
-set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_cluster_size 8
-set clock_cluster_diameter 120
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -64,6 +59,14 @@ report_worst_slack -min -digits 3 >> $flow_dir/reports/cts_before_repair.rpt
 report_tns -min -digits 3 >> $flow_dir/reports/cts_before_repair.rpt
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $cts_hold_margin
+
+# power recovery
+# A layout that sets a recovery margin gives the setup slack above it to smaller cells, and its hold is
+# repaired again after the cells change.
+if {[info exists power_recovery_margin]} {
+  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+  repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 check_placement
 global_connect

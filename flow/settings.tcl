@@ -93,6 +93,13 @@ set buffer_pattern sg13g2_buf_*
 set inverter_pattern sg13g2_inv_*
 set clone_inverter sg13g2_inv_2
 
+# clock tree
+# clusters of 8 keep every net of the tree within the kit's fanout limit
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 120
+
 # timing report
 set report_paths 5
 

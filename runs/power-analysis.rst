@@ -192,20 +192,22 @@ that adds clock gates adds about 3 uW of gate power each, and sinks to the clock
                                                                                and 151 buf_16 below gates (2.263)
 8   cells larger than their timing needs, downsized after routing    0.3       a third of the non-clock buffers above
                                                                                size 1 (1.026)
+9   dump strobe ``u_seq.dump_q`` and its 54 copies clocked only in   0.31      their flops (0.317), which change in 2 of
+    the cycles where the strobe changes                                        128 measure cycles, less a gate
 === ================================================================ ========= ==========================================
 
-The bounds add up to 5.1 mW against the 3.64 mW that the goal needs, and the RTL changes
-1 to 6 to 3.67 mW. The plan is to make changes 1, 2, 3, 4 and 6 in the RTL, measure
+The bounds add up to 5.4 mW against the 3.64 mW that the goal needs, and the RTL changes
+1 to 6 and 9 to 3.98 mW. The plan is to make changes 1, 2, 3, 4, 6 and 9 in the RTL, measure
 change 5 on a trial layout, take the clock tree's buffers from a trial of the tree
 builder's settings, and leave downsizing to a stage on the routed database if the
 figure still misses.
 
 Some loads are left alone. The correlator array's accumulators and logic (about
 12 mW) add two chips a cycle into every correlator, which is the function; the code
-generator's run gate clocks the scrambling code's 72 state flops and the chip outputs
-on every replay cycle, which the chips need; the snapshot reads are the replay. The
-free-clock flops draw 0.861 mW in all, and a gate would save at most the capture phase's
-12% of it.
+generator's run gate clocks the scrambling code's 72 running state flops and the chip
+outputs on every replay cycle, which the chips need; the snapshot reads are the replay.
+The other free-clock flops are counters, strobes and valid bits that change in most
+measure cycles, so a gate would save at most the capture phase's 12% of their 0.54 mW.
 
 Clock arrival of release 2.0
 ----------------------------

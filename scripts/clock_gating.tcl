@@ -17,7 +17,7 @@ set ungated_reasons {
     u_parser.timing_second_q u_parser.sample_q u_parser.slot_start_q u_parser.slot_end_q u_parser.framing_error_q
     u_capture.write_q u_snapshot.read_q u_snapshot.replay_valid_q
     u_seq.wake_start_q u_seq.report_empty_q u_seq.code_prepare_q u_seq.read_enable_q u_seq.code_load_q
-    u_seq.code_step_q u_seq.acc_en_q u_seq.dump_q u_energy.e0_valid_q u_energy.e1_write_q u_energy.e1_store_q
+    u_seq.code_step_q u_seq.acc_en_q u_energy.e0_valid_q u_energy.e1_write_q u_energy.e1_store_q
     u_energy.written_valid_q u_energy.peak_valid_q u_ecio.entry_valid_q u_dsp_tx.wake_done_q
   }
   {read pipeline field, loads every cycle beside its valid bit} {
@@ -36,8 +36,8 @@ set ungated_reasons {
 
 # layout judged, base (release 1.0), eco (releases 1.1 and 2.0) or lp (release 2.1)
 # The clock gate ECO moves these three registers behind gates of their own, so their rows hold for the base
-# layout alone, and release 2.1's delay line has no input register and so no valid bit for it. A listed row
-# that matches no register fails.
+# layout alone. Release 2.1's delay line has no input register and so no valid bit for it, and its dump strobe
+# and the strobe's copies are clocked only when the strobe changes. A listed row that matches no register fails.
 set gating_layout base
 if {[info exists ::env(GATING_LAYOUT)]} {
   set gating_layout $::env(GATING_LAYOUT)
@@ -48,7 +48,7 @@ if {$gating_layout ni {base eco lp}} {
   exit 1
 }
 if {$gating_layout ne "lp"} {
-  lappend ungated_reasons {strobe, enable or valid bit, loads every cycle} {u_delay_line.word_valid_q}
+  lappend ungated_reasons {strobe, enable or valid bit, loads every cycle} {u_delay_line.word_valid_q u_seq.dump_q}
 }
 if {$gating_layout eq "base"} {
   lappend ungated_reasons \

@@ -59,14 +59,6 @@ report_worst_slack -min -digits 3 >> $flow_dir/reports/cts_before_repair.rpt
 report_tns -min -digits 3 >> $flow_dir/reports/cts_before_repair.rpt
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $cts_hold_margin
-
-# power recovery
-# A layout that sets a recovery margin gives the setup slack above it to smaller cells, and its hold is
-# repaired again after the cells change.
-if {[info exists power_recovery_margin]} {
-  repair_timing -recover_power 100 -setup_margin $power_recovery_margin
-  repair_timing -hold -hold_margin $cts_hold_margin
-}
 detailed_placement
 check_placement
 global_connect

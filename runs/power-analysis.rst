@@ -131,9 +131,9 @@ sequencer, parser, code, Ec/Io, output        10    at most 64 each    0.1%  15 
 
 The rank list's gates pass 11 to 68 edges in measure, one per insertion that reaches
 their entry, and 60 in report. The parser's slot gates pass three edges, one per
-cell-list packet. 194 flops stay on the free clock (0.861 mW): the ``u_seq.dump_q``
+cell-list packet. 160 flops stay on the free clock (0.861 mW): the ``u_seq.dump_q``
 broadcast copies (55 flops, 0.317 mW), counters, strobes and valid bits, each with its
-reason in the clock gating check.
+reason in the clock gating check. The 34 spare flops' clocks are tied.
 
 In measure, every gate of the data path is enabled exactly when its registers take new
 data: the delay line and the accumulators on each replay cycle, the dump chain and the

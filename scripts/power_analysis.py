@@ -275,8 +275,11 @@ def main():
               f"{subtree * 1e3:.3f}")
     root = sum(power[name][1] for name, owner in clock_gate.items() if owner is None)
     print(f"clock root, from clk_core to the gates, free flops and SRAMs: {root * 1e3:.3f} mW")
-    ungated = [name for name in flops if not any(name in members for members in below.values())]
-    print(f"flops on the free clock: {len(ungated)}, {sum(power[name][1] for name in ungated) * 1e3:.3f} mW")
+    gated = set().union(*below.values())
+    ungated = [name for name in flops if name not in gated and unit_of(name) != "spares"]
+    spares = [name for name in flops if unit_of(name) == "spares"]
+    print(f"flops on the free clock: {len(ungated)}, {sum(power[name][1] for name in ungated) * 1e3:.3f} mW, "
+          f"besides {len(spares)} spare flops")
 
     print()
     print("SRAMs: edges by phase (configure, capture, measure, report) for read, write, idle with the read enable, idle")

@@ -234,10 +234,14 @@ output register.
 ``s_fe_tready`` is high after the edge of every transfer of configure and capture but
 the one at T_c, after which it is low.
 
-The figure ``cell_cycles`` of a measure phase is the number of edges from its first
-snapshot read to its last profile write, inclusive, divided by its number of cells and
-rounded up. At ``NUM_CORR`` = 24 and N = 32 it is ceil((31 x 1,168 + 1,191) / 32) = 1,169,
-against the limit of 1,200 of the specification's throughput target.
+The figure ``cell_cycles`` of a measure phase is the number of edges from T_c + 48 + jP
+for its first cell to its last profile write, inclusive, divided by its number of cells
+and rounded up. At ``NUM_CORR`` = 24 and N = 32 it is ceil((31 x 1,168 + 1,191) / 32) =
+1,169, against the limit of 1,200 of the specification's throughput target.
+
+Release 2.1 reads the snapshot three edges later, from T_c + 51 + jP, into a shorter delay
+line (specification, Power recovery). Every other edge in the table, and every edge at
+the ports, is the same in all releases.
 
 Reset
 -----

@@ -612,3 +612,98 @@ is broken, it adds buffers alone, with every existing cell fixed, and routes the
 nets again. Its output, extracted once more, is the final layout that sign-off, the own
 checks and the hand-off read. On release 2.0 it found setup +0.596 ns and hold +0.078 ns
 and added nothing (release 2.0 record).
+
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1, ``srch_lp``, is release 2.0 with less power on the bench's workload: at most
+32.76 mW at the typical corner, 10% below release 2.0's 36.40 mW, with the same ports,
+cycle counts, latency, records, outline and targets. Its RTL is release 2.0's patched
+copy with a second patch, ``lp/power_recovery.patch``, applied by make in a build folder of
+its own (``build/lp``). ``rtl/`` and the clock gating patch stay as released, and releases
+1.0, 1.1 and 2.0 still build exactly as released. The layout uses release 2.0's frozen die
+and core, macro arrangement, pin spans and spare grid, through the same stages, with
+release 2.0's settings and release 2.1's own (``lp/settings.tcl``) where they differ. Each
+change answers a line of the run record "Power analysis of release 2.0", which bounds
+its saving.
+
+RTL changes
+~~~~~~~~~~~
+
+At ``NUM_CORR`` = 24 the correlators read taps 0 to 25, so the delay line keeps the
+groups of four samples that reach tap 25, (``NUM_CORR`` + 5) / 4 = 7 of them, in place
+of 9. The snapshot's read data register, at the macro pins, is now the line's input
+register: the aligner joins the word that leaves the bank multiplexer with the previous
+one, and the head group loads the aligned samples. Both changes take edges out of the
+path from a read to a tap, two for the groups and one for the register, so each cell's
+reads start three edges later and every sample still meets its chips in the same
+accumulate cycle. The sequencer takes that delay as ``READ_DELAY`` = 10 minus the number
+of groups, and at ``NUM_CORR`` = 32 the line keeps all nine groups and the reads start one
+edge later. The schedule of release 2.1, with R the edge 0 of the cell as above:
+
+======================================== ======================================
+Step                                     Edge
+======================================== ======================================
+read i (0 to 1,160)                      R + i + 3
+read-data register                       R + i + 4
+head group (group 6), aligned word i - 1 R + i + 5
+group 0                                  R + i + 11
+accumulate cycle k (0 to 1,151)          R + k + 13
+======================================== ======================================
+
+Every later row of the schedule is release 2.0's. The last read of a cell comes at
+R + 1,163, before the next cell's edge 0 at R + 1,168.
+
+The non-coherent sums are no longer a ring that rotates on every entry. Entry d holds
+offset d's sum and is written in place, under a clock gate of its own enabled by
+``e0_valid_q``, the entry's offset and a symbol other than the ninth, so one entry of 24
+bits is clocked per energy entry in place of 576 flops. The entry register reads the
+offset's sum ahead, at the edge that loads E0 (zero on symbol 0), from the chain head's
+offset, so E1's adder tree takes it from a register as before. A read ahead at the edge
+that writes the previous offset never meets that offset, because consecutive entries
+differ in offset and the same offset comes back only 128 cycles later. The ninth symbol's
+E goes no further than the filter, so it is held in ``e1_energy_q``, loaded with the E1
+fields on the ninth symbol alone, and the filter's operands stay still between the ninth
+symbol's entries.
+
+A dump chain stage is clocked on the dump and then only while the stage below it still
+holds a sum of that dump. The shift made with offset o at the head moves stages
+``NUM_CORR`` - o and up, so stage d takes d + 1 of the 24 edges of a drain, and stage 0
+only the dump. The head, the only stage that the energy pipeline reads, shifts as before.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 2.1 has 171 gates: release 2.0's 150, less the delay line's two groups and its
+input register, plus the 24 ring entries' gates, which stand in for the ring's one gate,
+and the dump strobe's gate.
+``u_delay_line.word_valid_q`` is gone with the input register. The dump strobe
+``u_seq.dump_q``, which placement copies into 55 flops across the array, now sits behind a
+gate of its own, ``u_seq.u_gate_dump``, enabled when the strobe's next value differs from
+its present one, so it passes two edges a dump. 104 functional flops stay on the free
+clock, and the clock gating check judges release 2.1 with those two rows left out.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder puts its root buffer at the root of the tree and at the root of every
+gate's branch, so release 2.0's sg13g2_buf_16 stood behind each of its 150 gates, each
+driving a few leaf buffers. Release 2.1 builds the tree with sg13g2_buf_8 at the roots and
+sg13g2_buf_4 and sg13g2_buf_8 below, in clusters of 8 sinks within 120 um as before. On
+the trials (run record "Power recovery trials") this saved 0.76 mW and kept the flow's
+mean arrival within 0.01 ns of release 2.0's at the slow corner and 0.06 ns at the fast,
+where buf_4 at the roots made the slow corner's arrival 0.12 ns later or more. The tree
+still balances the SRAM clock pins against the flops' mean as in release 2.0.
+
+SRAM read enable
+~~~~~~~~~~~~~~~~
+
+The wrappers still tie ``A_REN`` to the inverse of ``A_WEN``. Asserting it only in cycles
+that read would save the 0.354 pJ that the Liberty charges an idle edge with the read
+enable high, 0.174 mW on the workload. The sign-off power check evaluates the macro's
+state-dependent clock energy from each pin's own probability, as if the pins were
+independent, so a read enable that follows ``A_MEN`` makes it count a read as
+P(MEN) x P(REN) in place of P(MEN): on a trial layout (run record "Power recovery
+trials") the snapshot SRAMs then read 2.78 mW where their reads draw 7.37 mW. The change would make
+the power figure understate the design by about 4.9 mW, so it was not made. No SRAM
+clock is gated (the review's finding on SRAM clock gating).

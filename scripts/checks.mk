@@ -6,7 +6,8 @@ SCAN_LOG ?= $(FLOW_DIR)/3_place.log
 SCAN_ORDER ?= $(FLOW_DIR)/scan_chains.txt
 CHECK_DIR ?= $(FLOW_DIR)/checks
 
-.PHONY: check-stages check-stages-case check-insertion check-insertion-case check-scan check-scan-case \
+.PHONY: check-stages check-stages-case check-insertion check-insertion-corners check-arrival-case check-insertion-case \
+  check-scan check-scan-case \
   check-scan-order-case check-reset check-reset-case check-sram-case check-gating check-gating-case check-spare-case
 
 # energy path stages
@@ -25,6 +26,24 @@ check-stages-case: $(CHECK_DEF)
 # clock insertion delay
 check-insertion: $(CHECK_DEF)
 	LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) $(PNR) scripts/insertion_delay.tcl
+
+# the same at the typical and fast corners, on their own parasitics, for a layout whose settings name the
+# arrival of the release that it must keep
+CHECK_SPEF_TYP ?=
+CHECK_SPEF_FAST ?=
+check-insertion-corners: $(CHECK_DEF)
+	LAYOUT_CORNER=typ LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF_TYP) $(PNR) scripts/insertion_delay.tcl
+	LAYOUT_CORNER=fast LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF_FAST) $(PNR) scripts/insertion_delay.tcl
+
+# the case moves the reference arrival 0.15 ns earlier and holds the SRAM leads to 0.2 ns, which the check must
+# refuse
+check-arrival-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	! LAYOUT_DEF=$(CHECK_DEF) LAYOUT_SPEF=$(CHECK_SPEF) CHECK_CASE=tests/cases/clock_arrival_moved.tcl \
+	  $(PNR) scripts/insertion_delay.tcl > $(CHECK_DIR)/arrival_case.log
+	grep "^mean arrival moves by" $(CHECK_DIR)/arrival_case.log
+	grep -m 1 "outside 0 to 0.2 ns" $(CHECK_DIR)/arrival_case.log
+	@echo "check-arrival-case: the check refused the moved arrival and the long SRAM leads"
 
 # the placed design, which has no clock tree, is the check's bad input
 check-insertion-case: $(FLOW_DIR)/3_place.def

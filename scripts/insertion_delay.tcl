@@ -3,13 +3,37 @@ source flow/location.tcl
 source flow/broadcast.tcl
 source flow/clock_arrival.tcl
 
+# corner of the libraries and the parasitics
+set corner slow
+if {[info exists ::env(LAYOUT_CORNER)] && $::env(LAYOUT_CORNER) ne ""} {
+  set corner $::env(LAYOUT_CORNER)
+}
+set corner_libs [dict create \
+  slow $slow_libs \
+  typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
+if {![dict exists $corner_libs $corner]} {
+  puts "insertion_delay: LAYOUT_CORNER is '$corner', slow, typ or fast expected"
+  puts "insertion_delay: FAIL"
+  exit 1
+}
+
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-source flow/read_kit.tcl
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
 read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
+
+# The SRAM clock pins may lead the flops' mean by up to 0.5 ns, which the read path takes, and trail it never.
+set sram_lead_max 0.5
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
 }
@@ -73,7 +97,7 @@ set all [concat $flops [lmap memory $memories {lindex $memory 1}]]
 set latest [tcl::mathfunc::max {*}$all]
 set earliest [tcl::mathfunc::min {*}$all]
 
-puts "clock insertion delay at the slow corner, propagated clock, late derate, $parasitics"
+puts "clock insertion delay at the $corner corner, propagated clock, late derate, $parasitics"
 puts ""
 puts [format "%-44s %6s %10s %10s" sinks count "max (ns)" "min (ns)"]
 puts [format "%-44s %6d %10.3f %10.3f   mean %.3f" flops [llength $flops] $flop_max $flop_min $flop_mean]
@@ -92,6 +116,26 @@ foreach memory [lsort -index 0 $memories] {
 }
 
 set failures 0
+foreach memory $memories {
+  lassign $memory name arrival
+  set lead [expr {$flop_mean - $arrival}]
+  if {$lead < 0.0 || $lead > $sram_lead_max} {
+    puts [format "%s leads the flops' mean by %.3f ns, outside 0 to %.1f ns" $name $lead $sram_lead_max]
+    incr failures
+  }
+}
+
+# A layout that must drop into a chip built for an earlier release keeps that release's mean arrival.
+if {[info exists clock_arrival_reference] && [dict exists $clock_arrival_reference $corner]} {
+  set reference [dict get $clock_arrival_reference $corner]
+  set move [expr {$flop_mean - $reference}]
+  puts [format "flops' mean %.3f ns against the reference %.3f ns, a move of %+.3f ns, limit %.2f ns" $flop_mean \
+    $reference $move $clock_arrival_tolerance]
+  if {abs($move) > $clock_arrival_tolerance} {
+    puts [format "mean arrival moves by %+.3f ns, more than %.2f ns" $move $clock_arrival_tolerance]
+    incr failures
+  }
+}
 if {[llength $untimed]} {
   puts "[llength $untimed] clock pins have no arrival, first [lindex $untimed 0]"
   incr failures
@@ -100,7 +144,7 @@ if {[llength $memories] != [llength [get_cells -quiet -filter "ref_name =~ $macr
   puts "[llength $memories] SRAM clock pins timed, [llength [get_cells -quiet -filter "ref_name =~ $macro_pattern"]] SRAMs"
   incr failures
 }
-if {$latest > $insertion_limit} {
+if {$corner eq "slow" && $latest > $insertion_limit} {
   puts [format "insertion delay %.3f ns is above %.1f ns" $latest $insertion_limit]
   incr failures
 }

@@ -45,7 +45,7 @@ own-checks-compact: $(COMPACT_INPUTS) compact
 
 # the case moves the upper profile macro 20 um down into the channel, pushes one cell into the lower macro's halo
 # and one into the blocked slot between the north macros, and moves an east port down beside the stack
-ifeq ($(FLOW_OVERRIDES),$(COMPACT_SETTINGS))
+ifneq ($(filter $(FLOW_OVERRIDES),$(COMPACT_OUTLINE_SETTINGS)),)
 .PHONY: check-channel-case
 check-channel-case: $(FLOW_DIR)/3_place.def
 	! LAYOUT_DEF=$(FLOW_DIR)/3_place.def CHECK_CASE=tests/cases/floorplan_compact_channel.tcl \
@@ -62,7 +62,8 @@ check-spare-reach-case: $(FLOW_DIR)/2_pdn.odb
 	rm -rf $(FLOW_DIR)/spare_case
 	mkdir -p $(FLOW_DIR)/spare_case
 	cp $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/spare_case/
-	! FLOW_DIR=$(FLOW_DIR)/spare_case FLOW_OVERRIDES=tests/cases/compact_short_spare_reach.tcl \
+	! FLOW_DIR=$(FLOW_DIR)/spare_case CASE_SETTINGS=$(FLOW_OVERRIDES) \
+	  FLOW_OVERRIDES=tests/cases/compact_short_spare_reach.tcl \
 	  $(PNR) -log $(FLOW_DIR)/spare_case/3_place.log flow/place.tcl > /dev/null
 	grep "spares: a cell lies farther than 100 um from a spare cluster" $(FLOW_DIR)/spare_case/3_place.log
 	@echo "check-spare-reach-case: the placement stage refused the short spare reach"

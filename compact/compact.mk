@@ -4,6 +4,8 @@
 
 COMPACT_DIR ?= build/compact
 COMPACT_SETTINGS := compact/settings.tcl
+# release 2.1 starts from these settings, and its layout takes the same floorplan and spare cases
+COMPACT_OUTLINE_SETTINGS := $(COMPACT_SETTINGS) lp/settings.tcl
 COMPACT_SETTING_INPUTS := flow/lef_via_rc.tcl flow/spares.tcl
 COMPACT_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_RTL) $(ECO_SYNTH_DIR)/$(DESIGN).v) \
   FLOW_DIR=$(COMPACT_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL="$(ECO_RTL)" FLOW_OVERRIDES=$(COMPACT_SETTINGS) \

@@ -9,6 +9,8 @@ set frozen_outlines {
   {} {die {0 0 1837.44 1232.28} core {10.08 11.34 1827.36 1220.94} utilization 54.0}
   compact/settings.tcl {die {0 0 1692.96 1137.78} core {10.08 11.34 1682.88 1126.44} utilization 63.84}
 }
+# release 2.1 keeps release 2.0's outline
+dict set frozen_outlines lp/settings.tcl [dict get $frozen_outlines compact/settings.tcl]
 set utilization_tolerance 0.5
 set target_aspect 1.5
 set target_halo 20.0

@@ -192,6 +192,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
+LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
 
 .PHONY: bench function ci signoff own-checks
 # the bench on the RTL, in the sign-off command's own Verilator runs
@@ -375,4 +376,5 @@ check-handoff-case: $(HANDOFF_DIR)/check.log
 
 include eco/eco.mk
 include compact/compact.mk
+include lp/lp.mk
 include scripts/power.mk

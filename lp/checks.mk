@@ -1,0 +1,38 @@
+# own checks of release 2.1, each run by its second make on the placed or the final layout
+
+LP_CHECKS := CHECK_DEF=$(LP_ECO_DIR)/final.def CHECK_NETLIST=$(LP_ECO_DIR)/final.v \
+  CHECK_SPEF=$(LP_ECO_DIR)/final_slow.spef CHECK_DIR=$(LP_DIR)/final_checks GATING_LAYOUT=eco \
+  SPARE_CASE_DEF=$(LP_ECO_DIR)/final.def SPARE_CASE_SPEF=$(LP_ECO_DIR)/final_slow.spef \
+  EQUIV_DIR=$(abspath $(realpath build))/lp_final_equivalence EQUIV_NETLIST=$(LP_ECO_DIR)/final.v
+
+.PHONY: lp-check-floorplan lp-check-floorplan-case lp-check-scan lp-check-scan-case lp-check-spare-case \
+  lp-equivalence lp-early own-checks-lp
+
+# placed layout
+lp-check-floorplan: $(LP_INPUTS)
+	$(LP_MAKE) check-floorplan
+
+lp-check-floorplan-case: $(LP_INPUTS)
+	$(LP_MAKE) check-channel-case check-floorplan-case check-outline-case
+
+lp-check-scan: $(LP_INPUTS)
+	$(LP_MAKE) check-scan
+
+lp-check-scan-case: $(LP_INPUTS)
+	$(LP_MAKE) check-scan-case
+
+lp-check-spare-case: $(LP_INPUTS)
+	$(LP_MAKE) check-spare-reach-case check-unclocked-case
+
+lp-equivalence: $(LP_INPUTS)
+	$(LP_MAKE) equivalence EQUIV_DIR=$(abspath $(realpath build))/lp_equivalence
+
+lp-early: $(LP_INPUTS) $(LP_DIR)/design.json
+	$(LP_MAKE) $(LP_DIR)/3_place.def
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --early $(LP_DIR)/3_place.def --out build/signoff-lp-early
+
+# final layout
+own-checks-lp: $(LP_INPUTS) lp
+	$(LP_MAKE) check-stages check-fanout check-insertion check-scan check-reset check-gating $(LP_CHECKS)
+	$(LP_MAKE) check-spare-case $(LP_CHECKS)
+	$(LP_MAKE) equivalence $(LP_CHECKS)

@@ -235,22 +235,46 @@ own-checks: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory check-stages check-fanout check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
-# release 1.0's layout, the engineering change on it and the compact derivative each have a configuration of their
-# own. The three runs go side by side, each with its own log, and the own checks follow on every layout.
-SIGNOFF_RUNS := $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG)
+# release 1.0's layout, the engineering change on it, the compact derivative and the power recovery each have a
+# configuration of their own. The four runs go side by side at three threads each, each with its own log. The three
+# released layouts must then still have their checksums, and the own checks follow on every layout.
+SIGNOFF_RUNS := $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) \
+  $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG) $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG)
+SIGNOFF_THREADS := 3
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact
+# released final DEFs
+RELEASE_1_0_SHA256 := 5589bf66a1cb2697a0142056b108dc9a72e04bd505a981ac7b663e3463dc4eae
+RELEASE_1_1_SHA256 := 1318985f7d26d6b2065166f25af0c851027b9f60dfc0cd7118bec2d146935ca2
+RELEASE_2_0_SHA256 := 65b68ae335fe29b3e87b7267de8e21679b9970046348de8bfd8381ed228d0a05
+
+# with the words DEF SHA256 RELEASE
+release_check = { test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(2) \
+  && echo "signoff: $(1) is release $(3)'s layout"; } || { echo "signoff: $(1) is not release $(3)'s layout"; false; }
+
+# the placed DEF stands for a rebuild that differs from the release
+.PHONY: check-release-case
+check-release-case: $(FLOW_DIR)/3_place.def
+	! ($(call release_check,$(FLOW_DIR)/3_place.def,$(RELEASE_1_0_SHA256),1.0)) > $(FLOW_DIR)/check_release_case.log
+	grep "is not release 1.0's layout" $(FLOW_DIR)/check_release_case.log
+	@echo "check-release-case: the check refused the other layout"
+
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact lp
 	mkdir -p build/signoff
 	status=0; pids=""; \
 	  for run in $(SIGNOFF_RUNS); do \
-	    signoff run $${run#*:} -j $(THREADS) --out build/signoff/$${run%%:*} > build/signoff/$${run%%:*}.log 2>&1 & \
+	    signoff run $${run#*:} -j $(SIGNOFF_THREADS) --out build/signoff/$${run%%:*} \
+	      > build/signoff/$${run%%:*}.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  for run in $(SIGNOFF_RUNS); do echo "== $${run#*:}"; cat build/signoff/$${run%%:*}.log; done; \
+	  $(call release_check,$(FLOW_DIR)/final.def,$(RELEASE_1_0_SHA256),1.0) || status=1; \
+	  $(call release_check,$(ECO_DIR)/final.def,$(RELEASE_1_1_SHA256),1.1) || status=1; \
+	  $(call release_check,$(COMPACT_ECO_DIR)/final.def,$(RELEASE_2_0_SHA256),2.0) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
-	  $(MAKE) --no-print-directory own-checks-compact || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
+	  $(MAKE) --no-print-directory own-checks-lp || status=1; exit $$status
 
 # hand-off views
 

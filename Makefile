@@ -357,10 +357,13 @@ $(HANDOFF_DIR)/fanout_report.rpt: $(HANDOFF_DIR)/reports.sha256
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
 	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
-# the views of the released layouts: release 2.0, the compact derivative, by default, and releases 1.1 and 1.0 on
+# the views of the released layouts: release 2.1, the power recovery, by default, and releases 2.0, 1.1 and 1.0 on
 # request
-.PHONY: handoff handoff-1.1 handoff-1.0 handoff-views check-handoff-case
-handoff: compact
+.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-views check-handoff-case
+handoff: lp
+	$(LP_MAKE) handoff-views FLOW_DIR=$(LP_ECO_DIR) HANDOFF_DIR=$(LP_DIR)/handoff $(addprefix -o ,$(LP_OUTPUTS))
+
+handoff-2.0: compact
 	$(COMPACT_MAKE) handoff-views FLOW_DIR=$(COMPACT_ECO_DIR) HANDOFF_DIR=$(COMPACT_DIR)/handoff \
 	  $(addprefix -o ,$(COMPACT_OUTPUTS))
 

@@ -203,19 +203,24 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# the mutant run takes most of CI's time, so it runs in the background beside the other steps, which follow one
-# another. It takes THREADS (4) and a layout stage eight, so the two together stay within twelve threads. Its output
-# is kept in a log of its own and printed when both are done.
+# the mutant run, on release 2.1's RTL, takes most of CI's time, so it runs in the background beside the other
+# steps, which follow one another. It takes THREADS (4) and a layout stage eight, so the two together stay within
+# twelve threads. Its output is kept in a log of its own and printed when both are done.
 CI_DIR := build/ci
+CI_BACKGROUND := function-lp
+# release 2.0's chain on its placed layout moved out of CI into make signoff, to make room for release 2.1's, which
+# runs the same scripts and cases on nearly the same netlist
+COMPACT_PLACED_STEPS := compact-place compact-check-floorplan compact-check-floorplan-case compact-check-scan \
+  compact-check-scan-case compact-check-spare-case compact-equivalence compact-early
 CI_STEPS := place check-floorplan check-floorplan-case check-outline-case check-fanout check-fanout-case check-stages \
   check-stages-case check-scan check-scan-case check-reset check-reset-case check-sram-case check-insertion-case \
-  check-gating check-gating-case equivalence early bench-eco compact-place compact-check-floorplan \
-  compact-check-floorplan-case compact-check-scan compact-check-scan-case compact-check-spare-case compact-equivalence \
-  compact-early
+  check-gating check-gating-case check-release-case equivalence early bench-eco lp-place lp-check-floorplan \
+  lp-check-floorplan-case lp-check-scan lp-check-scan-case lp-check-spare-case lp-equivalence lp-early
 
 ci:
 	rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
-	  ( $(MAKE) --no-print-directory function; status=$$?; echo "ci: function ended after $$SECONDS s"; exit $$status ) \
+	  ( $(MAKE) --no-print-directory $(CI_BACKGROUND); status=$$?; echo "ci: $(CI_BACKGROUND) ended after $$SECONDS s"; \
+	  exit $$status ) \
 	  > $(CI_DIR)/function.log 2>&1 & beside=$$!; \
 	  status=0; \
 	  for step in $(CI_STEPS); do \
@@ -223,7 +228,7 @@ ci:
 	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; status=1; break; }; \
 	    echo "ci: $$step passed in $$((SECONDS - start)) s"; \
 	  done; \
-	  wait $$beside || { echo "ci: function failed"; status=1; }; \
+	  wait $$beside || { echo "ci: $(CI_BACKGROUND) failed"; status=1; }; \
 	  cat $(CI_DIR)/function.log; exit $$status
 	@echo "ci: every step passed"
 
@@ -237,7 +242,8 @@ own-checks: $(FLOW_DIR)/final.def
 
 # release 1.0's layout, the engineering change on it, the compact derivative and the power recovery each have a
 # configuration of their own. The four runs go side by side at three threads each, each with its own log. The three
-# released layouts must then still have their checksums, and the own checks follow on every layout.
+# released layouts must then still have their checksums, the own checks follow on every layout, and release 2.0's
+# checks and cases on its placed layout close the run.
 SIGNOFF_RUNS := $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) \
   $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG) $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG)
 SIGNOFF_THREADS := 3
@@ -274,7 +280,8 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco c
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
-	  $(MAKE) --no-print-directory own-checks-lp || status=1; exit $$status
+	  $(MAKE) --no-print-directory own-checks-lp || status=1; \
+	  for step in $(COMPACT_PLACED_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 
 # hand-off views
 

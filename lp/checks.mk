@@ -1,7 +1,8 @@
 # own checks of release 2.1, each run by its second make on the placed or the final layout
 
 LP_CHECKS := CHECK_DEF=$(LP_ECO_DIR)/final.def CHECK_NETLIST=$(LP_ECO_DIR)/final.v \
-  CHECK_SPEF=$(LP_ECO_DIR)/final_slow.spef CHECK_DIR=$(LP_DIR)/final_checks GATING_LAYOUT=eco \
+  CHECK_SPEF=$(LP_ECO_DIR)/final_slow.spef CHECK_SPEF_TYP=$(LP_ECO_DIR)/final.spef \
+  CHECK_SPEF_FAST=$(LP_ECO_DIR)/final_fast.spef CHECK_DIR=$(LP_DIR)/final_checks GATING_LAYOUT=lp \
   SPARE_CASE_DEF=$(LP_ECO_DIR)/final.def SPARE_CASE_SPEF=$(LP_ECO_DIR)/final_slow.spef \
   EQUIV_DIR=$(abspath $(realpath build))/lp_final_equivalence EQUIV_NETLIST=$(LP_ECO_DIR)/final.v
 
@@ -31,8 +32,10 @@ lp-early: $(LP_INPUTS) $(LP_DIR)/design.json
 	$(LP_MAKE) $(LP_DIR)/3_place.def
 	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --early $(LP_DIR)/3_place.def --out build/signoff-lp-early
 
-# final layout
+# final layout; the insertion delay check runs at every corner against release 2.0's arrival
 own-checks-lp: $(LP_INPUTS) lp
-	$(LP_MAKE) check-stages check-fanout check-insertion check-scan check-reset check-gating $(LP_CHECKS)
+	$(LP_MAKE) check-stages check-fanout check-insertion check-insertion-corners check-scan check-reset check-gating \
+	  $(LP_CHECKS)
+	$(LP_MAKE) check-arrival-case $(LP_CHECKS)
 	$(LP_MAKE) check-spare-case $(LP_CHECKS)
 	$(LP_MAKE) equivalence $(LP_CHECKS)

@@ -21,7 +21,7 @@ LP_MAKE = $(MAKE) --no-print-directory \
   FLOW_OVERRIDE_INPUTS="$(LP_SETTING_INPUTS)"
 
 LP_ECO_DIR := $(LP_DIR)/eco
-LP_OUTPUTS := $(addprefix $(LP_ECO_DIR)/final.,def odb v sdc gds png) $(LP_ECO_DIR)/final_slow.spef \
+LP_OUTPUTS := $(addprefix $(LP_ECO_DIR)/final.,def odb v sdc gds png spef) $(LP_ECO_DIR)/final_slow.spef \
   $(LP_ECO_DIR)/final_fast.spef
 LP_INPUTS := $(LP_SYNTH_DIR)/$(DESIGN).v $(LP_RTL)
 
@@ -66,24 +66,18 @@ lp: $(LP_INPUTS) $(LP_DIR)/design.json
 	$(LP_MAKE) $(LP_OUTPUTS)
 	@cat $(LP_ECO_DIR)/reports/final_timing.rpt
 
-# the ECO stage on the routed database: extraction with sign-off's rules and corner scales, power recovery, repair
-# with new buffers alone where release 1.1's margins are not met, then extraction again. The repair reads the
-# stage 1_change, so the routed database is copied as 0_routed and the recovery writes 1_change. Its rules stand
-# only in the second make, where the routed database is a file target.
+# the ECO stage on the routed database, as release 2.0's: extraction with sign-off's rules and corner scales, repair
+# with new buffers alone where release 1.1's margins are not met, then extraction again. Its rules stand only in
+# the second make, where the routed database is a file target.
 ifeq ($(FLOW_OVERRIDES) $(FLOW_DIR),$(LP_SETTINGS) $(LP_DIR))
 LP_ECO_RUN = ECO_DIR=$(LP_ECO_DIR)
-
-# power recovery hook: a layout script that reads 0_routed.odb with its parasitics (0_routed_slow.spef,
-# 0_routed_fast.spef) and writes 1_change.odb and 1_change.def, which are then extracted again. While none is
-# named, the stage copies 0_routed and its parasitics as 1_change.
-LP_RECOVERY ?=
 
 $(LP_ECO_DIR)/start.sha256: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.odb FORCE
 	$(call checksums,cp)
 
-$(LP_ECO_DIR)/0_routed.def $(LP_ECO_DIR)/0_routed.odb &: $(LP_ECO_DIR)/start.sha256
-	cp $(FLOW_DIR)/final.def $(LP_ECO_DIR)/0_routed.def
-	cp $(FLOW_DIR)/final.odb $(LP_ECO_DIR)/0_routed.odb
+$(LP_ECO_DIR)/1_change.def $(LP_ECO_DIR)/1_change.odb &: $(LP_ECO_DIR)/start.sha256
+	cp $(FLOW_DIR)/final.def $(LP_ECO_DIR)/1_change.def
+	cp $(FLOW_DIR)/final.odb $(LP_ECO_DIR)/1_change.odb
 
 define lp_extract
 $(LP_ECO_DIR)/$(1)_extract.sha256: $(LP_ECO_DIR)/$(1).def $(SDC) eco/extract.tcl eco/common.tcl eco/settings.tcl \
@@ -93,26 +87,10 @@ $(LP_ECO_DIR)/$(1)_extract.sha256: $(LP_ECO_DIR)/$(1).def $(SDC) eco/extract.tcl
 $(addprefix $(LP_ECO_DIR)/$(1),.spef _slow.spef _fast.spef) &: $(LP_ECO_DIR)/$(1)_extract.sha256
 	ECO_STAGE=$(1) $(LP_ECO_RUN) $$(call PNR_STAGE,$(LP_ECO_DIR)/$(1)_extract.log,eco/extract.tcl)
 endef
-$(eval $(call lp_extract,0_routed))
+$(eval $(call lp_extract,1_change))
 $(eval $(call lp_extract,final))
 
-$(LP_ECO_DIR)/recovery.sha256: $(addprefix $(LP_ECO_DIR)/0_routed,.def .odb _slow.spef _fast.spef) $(LP_RECOVERY) \
-  $(SDC) eco/common.tcl eco/settings.tcl $(SETTINGS) flow/clock_arrival.tcl flow/read_corners.tcl FORCE
-	$(call checksums,$(if $(LP_RECOVERY),$(PNR) $(LP_RECOVERY),cp))
-
-ifeq ($(LP_RECOVERY),)
-$(addprefix $(LP_ECO_DIR)/1_change,.def .odb _slow.spef _fast.spef) &: $(LP_ECO_DIR)/recovery.sha256
-	for suffix in .def .odb _slow.spef _fast.spef; do \
-	  cp $(LP_ECO_DIR)/0_routed$$suffix $(LP_ECO_DIR)/1_change$$suffix || exit 1; \
-	done
-else
-$(LP_ECO_DIR)/1_change.def $(LP_ECO_DIR)/1_change.odb &: $(LP_ECO_DIR)/recovery.sha256
-	$(LP_ECO_RUN) $(call PNR_STAGE,$(LP_ECO_DIR)/recovery.log,$(LP_RECOVERY))
-
-$(eval $(call lp_extract,1_change))
-endif
-
-$(LP_ECO_DIR)/repair.sha256: $(addprefix $(LP_ECO_DIR)/1_change,.def .odb _slow.spef _fast.spef) $(SDC) \
+$(LP_ECO_DIR)/repair.sha256: $(addprefix $(LP_ECO_DIR)/1_change,.def _slow.spef _fast.spef) $(SDC) \
   eco/repair.tcl eco/common.tcl eco/settings.tcl $(SETTINGS) flow/clock_arrival.tcl flow/read_corners.tcl FORCE
 	$(call checksums,$(PNR))
 

@@ -12,7 +12,11 @@ the design as it then stood, and the design was changed where the test failed. T
 of release 1.1, the engineering change on release 1.0's layout, was reviewed once before
 the work, against the requirements, the plan and the repository as released, and gave
 findings 20 to 22. The plan of the compact derivative, release 2.0, was reviewed once
-before its layout work and gave the findings from 23 on.
+before its layout work and gave findings 23 to 26. The power recovery plan of release 2.1
+was reviewed once before its work, against the requirements, the plan, the locked limits,
+the repository as released and the kit's Liberty of the SRAM macros and the clock gate,
+and gave the findings from 27 on; their power figures were the review's estimates from
+the RTL and the Liberty.
 
 Severity: high stops the block from working or from meeting a target; medium gives a
 wrong result in a reachable case; low is a gap in the documents.
@@ -294,3 +298,62 @@ wrong result in a reachable case; low is a gap in the documents.
        floorplan and scan checks with their cases, equivalence and early sign-off run.
        The derivative shares release 1.1's patched RTL, synthesis and bench run.
      - CI's run time on a clean clone with an empty home, in the release 2.0 record
+   * - 27
+     - With release 2.1's RTL written into ``rtl/``, release 1.0's flow builds it in release
+       1.0's outline and the released checksum no longer matches, the clock gating patch no
+       longer applies to a copy, so releases 1.1 and 2.0 fail, and release 1.0's
+       configuration judges the new RTL under its own name. Rebuilding from release commits
+       fails in a clone without history.
+     - high
+     - ``rtl/`` and the clock gating patch stay as released. Release 2.1's change is a
+       second patch, ``lp/power_recovery.patch``, applied to release 2.0's patched copy in
+       ``build/lp`` with a design description of its own. ``make signoff`` rebuilds the
+       four releases and checks the three released final DEFs' checksums.
+     - the release 2.1 build from a clean checkout, with the checksums of releases 1.0, 1.1
+       and 2.0 (record: Release 2.1)
+   * - 28
+     - The workload has no waiting phase (88% of it is measure), the measure phase's enables
+       are already exact, and the SRAM power is mostly snapshot reads that the function
+       needs. Enable tuning, idle SRAM edges, operand holding, the clock tree and
+       downsizing reach an estimated 1.8 to 2.7 mW, not the 3.64 mW of the goal.
+     - high
+     - A power analysis of release 2.0 bounds every candidate before any RTL change. The two
+       delay line groups beyond tap 25 and the ring written in place were added, and the
+       analysis found three more: the delay line's input register, the dump strobe's
+       copies on the free clock and the clock tree's root buffers behind every gate.
+     - the records Power analysis of release 2.0 and Power recovery trials, and the table
+       of release 2.0 against 2.1 by unit and class (record: Release 2.1)
+   * - 29
+     - A gate in front of an SRAM's ``A_CLK`` adds 0.10 to 0.15 ns at the fast corner, where
+       the SRAM inputs need up to 0.41 ns of hold and the worst hold is +0.079 ns, and takes
+       0.25 to 0.6 ns from the read stage, the tightest setup path, for about 0.17 mW.
+     - medium
+     - No gate on an SRAM clock. The read enable asserted only in reads, the other half of
+       the fix, was tried and not made: the sign-off power check then counts a read's energy
+       at the square of the read share, 4.9 mW too low, for a true saving of 0.174 mW
+       (specification, SRAM read enable).
+     - hold at the fast corner into the SRAM inputs at sign-off, the SRAM lines of the power
+       analysis, and trial L1 (record: Power recovery trials)
+   * - 30
+     - The power check takes its workload, plusargs and window from the configuration, which
+       is not locked, so another run or a window on the report phase would meet 32.76 mW
+       with the bench and limits unchanged.
+     - medium
+     - The locked limits set ``[power] workload = "test=workload"``, and ``srch_lp.toml``
+       has no ``[power]`` table. The record gives ``workload_ns`` and
+       ``workload_energy_nj`` of releases 2.0 and 2.1.
+     - the sign-off command's refusal of another workload on a scratch configuration
+       ("power.workload is already set, to another value, by an included file"); the
+       release record's energy figures. A window (``power.from_ns``) is not refused by the
+       lock, so only the configuration's text keeps it out.
+   * - 31
+     - The chip balances its tree to release 2.0's arrival (mean 1.52 ns at the slow corner).
+       Smaller buffers and moved gates add delay, and at a mean of 1.75 ns the DSP outputs
+       leave 0.23 ns later and front-end hold at the chip's fast corner shrinks by about
+       0.1 ns, while the block's own sign-off still passes.
+     - medium
+     - Release 2.1 keeps release 2.0's mean arrival within 0.1 ns at each corner and the
+       SRAM clock pins 0 to 0.5 ns ahead of the flops' mean. The insertion delay check runs
+       at each corner and compares the mean with release 2.0's.
+     - the insertion delay check at the three corners on release 2.1's final layout and
+       its case (``make check-arrival-case``), in the release 2.1 record

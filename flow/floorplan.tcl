@@ -168,7 +168,16 @@ set band_uy [expr {$core_uy - 2 * $macro_halo - [macro_height $north_west]}]
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:[snap $band_ly]-[snap $band_uy]
 set_io_pin_constraint -pin_names [get_ports $east_pins] -region right:[snap [expr {max($band_ly, $east_ly)}]]-[snap $band_uy]
 set_io_pin_constraint -pin_names [get_ports $south_pins] -region bottom:[snap $gap_lx]-[snap $gap_ux]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance
+# a layout that must keep an earlier release's pins takes their positions from its settings
+if {[info exists pin_positions]} {
+  foreach position $pin_positions {
+    lassign $position name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+  puts "floorplan: [llength $pin_positions] pins at the positions that the settings give"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_distance
+}
 
 # scan flops
 source flow/scan_swap.tcl

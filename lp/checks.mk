@@ -14,7 +14,7 @@ lp-check-floorplan: $(LP_INPUTS)
 	$(LP_MAKE) check-floorplan
 
 lp-check-floorplan-case: $(LP_INPUTS)
-	$(LP_MAKE) check-channel-case check-floorplan-case check-outline-case
+	$(LP_MAKE) check-pins-case check-channel-case check-floorplan-case check-outline-case
 
 lp-check-scan: $(LP_INPUTS)
 	$(LP_MAKE) check-scan
@@ -39,3 +39,14 @@ own-checks-lp: $(LP_INPUTS) lp
 	$(LP_MAKE) check-arrival-case $(LP_CHECKS)
 	$(LP_MAKE) check-spare-case $(LP_CHECKS)
 	$(LP_MAKE) equivalence $(LP_CHECKS)
+
+# the case moves clk_core 10 um along the south edge, inside its span, which the check of release 2.0's pin
+# positions must refuse
+ifeq ($(FLOW_OVERRIDES),$(LP_SETTINGS))
+.PHONY: check-pins-case
+check-pins-case: $(FLOW_DIR)/3_place.def
+	! LAYOUT_DEF=$(FLOW_DIR)/3_place.def CHECK_CASE=tests/cases/floorplan_moved_pin.tcl \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_pins_case.log
+	grep "port clk_core at .* the settings give" $(FLOW_DIR)/check_pins_case.log
+	@echo "check-pins-case: the check refused the moved clock pin"
+endif

@@ -5,7 +5,8 @@
 LP_DIR := build/lp
 LP_PATCH := lp/power_recovery.patch
 LP_SETTINGS := lp/settings.tcl
-LP_SETTING_INPUTS := $(COMPACT_SETTINGS) $(COMPACT_SETTING_INPUTS)
+LP_PINS := lp/pins_release_2_0.tcl
+LP_SETTING_INPUTS := $(COMPACT_SETTINGS) $(COMPACT_SETTING_INPUTS) $(LP_PINS)
 LP_SYNTH_DIR := $(LP_DIR)/synth
 
 # patched RTL: every file of release 2.0's copy, and any file that the patch adds, in the order of RTL
@@ -51,6 +52,12 @@ $(LP_SYNTH_DIR)/inputs.sha256: $(LP_RTL) $(SDC) tools/synth.tcl flow/settings.tc
 $(LP_SYNTH_DIR)/$(DESIGN).v: $(LP_SYNTH_DIR)/inputs.sha256
 	$(SYNTH_RUN) $(LP_SYNTH_DIR) constraints/func.sdc $(BUILD_THREADS) $(LP_RTL) 2>&1 | tee $(LP_SYNTH_DIR)/synth.log
 endif
+
+# release 2.0's pin positions, which release 2.1 keeps, are generated from release 2.0's final DEF and committed
+.PHONY: lp-pins
+lp-pins: compact
+	LAYOUT_DEF=$(COMPACT_ECO_DIR)/final.def LAYOUT_SHA256=$$(sha256sum < $(COMPACT_ECO_DIR)/final.def | cut -d ' ' -f 1) \
+	  PIN_POSITIONS=$(LP_PINS) $(PNR) scripts/pin_positions.tcl
 
 .PHONY: lp-rtl lp-synth lp-place lp-routed lp
 lp-rtl: $(LP_RTL) $(LP_DIR)/design.json

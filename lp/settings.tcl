@@ -12,3 +12,7 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 # built for release 2.0
 set clock_arrival_reference {slow 1.602 typ 1.029 fast 0.697}
 set clock_arrival_tolerance 0.1
+
+# pins
+# release 2.0's pin positions, so that the block drops into a chip built for it
+source lp/pins_release_2_0.tcl

@@ -388,6 +388,32 @@ if {!$misplaced} {
   }
 }
 
+# pin positions of an earlier release, where the settings name them
+if {[info exists pin_positions]} {
+  set moved 0
+  foreach position $pin_positions {
+    lassign $position name layer x y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      fail "port $name of the settings' pin positions is not in the layout"
+      incr moved
+      continue
+    }
+    set box [$bterm getBBox]
+    set at_x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set at_y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set at_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {abs($at_x - $x) > 0.001 || abs($at_y - $y) > 0.001 || $at_layer ne $layer} {
+      fail [format "port %s at (%.3f, %.3f) on %s, the settings give (%.3f, %.3f) on %s" $name $at_x $at_y \
+        $at_layer $x $y $layer]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    pass "[llength $pin_positions] ports at the positions that the settings give"
+  }
+}
+
 # scan chains from each scan_in to its scan_out
 set scan_flops [dict create]
 foreach inst [$block getInsts] {

@@ -17,3 +17,7 @@ endef
 .PHONY: power-analysis-2.0
 power-analysis-2.0: compact
 	$(call power_analysis,$(COMPACT_SIGNOFF_CONFIG),$(POWER_DIR)/2.0,$(COMPACT_ECO_DIR)/final.v,$(ECO_RTL))
+
+.PHONY: power-analysis
+power-analysis: lp
+	$(call power_analysis,$(LP_SIGNOFF_CONFIG),$(POWER_DIR)/2.1,$(LP_ECO_DIR)/final.v,$(LP_RTL))

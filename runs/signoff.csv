@@ -41,3 +41,17 @@ srch_compact,setup_slack_ns,0.696603
 srch_compact,synth_cells,33613
 srch_compact,timed_endpoints,29751
 srch_compact,wire_length_um,1.96129e+06
+srch_lp,bench_cell_cycles,1169
+srch_lp,cell_area_um2,746165
+srch_lp,core_area_um2,1.86534e+06
+srch_lp,die_area_um2,1.92622e+06
+srch_lp,excepted_endpoints,3190
+srch_lp,exceptions,8
+srch_lp,hold_slack_ns,0.088657
+srch_lp,max_delays_ns,58.138
+srch_lp,period_ns,8.138
+srch_lp,power_mw,31.7374
+srch_lp,setup_slack_ns,0.698066
+srch_lp,synth_cells,33872
+srch_lp,timed_endpoints,29205
+srch_lp,wire_length_um,2.10387e+06

@@ -1,0 +1,114 @@
+Herford-SRCH build and verification
+===================================
+
+One checkout builds all four releases of ``srch``. Each has a build folder, a sign-off
+configuration and own checks of its own, and each stage is redone when the content of its
+inputs changes, not their dates.
+
+======= =========================== ======================== ================= ================
+Release Design                      Layout                   Build folder      Configuration
+======= =========================== ======================== ================= ================
+1.0     ``rtl/``                    ``flow/``                ``build/flow``    ``srch``
+1.1     ``rtl/`` with the clock     an engineering change on ``build/eco``     ``srch-eco``
+        gating patch of ``eco/``    1.0's routed database
+2.0     1.1's RTL                   ``flow/`` with           ``build/compact`` ``srch_compact``
+                                    ``compact/settings.tcl``
+                                    and an ECO stage
+2.1     2.0's RTL with              ``flow/`` with           ``build/lp``      ``srch_lp``
+        ``lp/power_recovery.patch`` ``lp/settings.tcl`` and
+                                    the same ECO stage
+======= =========================== ======================== ================= ================
+
+Tools
+-----
+
+The project needs the installed sign-off command ``signoff``, the implementation tools
+that ``tools/`` names (synthesis, place and route, simulation, equivalence), Verilator,
+OpenROAD, Yosys and KLayout, the IHP SG13G2 kit in ``$PDK_ROOT`` and OpenROAD's flow
+platforms in ``$FLOW_HOME``. ``tools/README.rst`` gives their versions and which tool runs
+each step. Synthesis and layout stages run at eight threads, since their results depend
+on the thread count; sign-off runs take ``THREADS`` (four by default).
+
+Targets
+-------
+
+================================ ====================================================================
+Target                           Builds or runs
+================================ ====================================================================
+``synth`` ... ``final``          release 1.0 stage by stage: ``synth``, ``floorplan``, ``pdn``,
+                                 ``place``, ``cts``, ``route``, ``final`` (GDS and picture)
+``eco``                          release 1.1: the patched RTL, its synthesis, the change on release
+                                 1.0's database (whose final DEF must have its released checksum),
+                                 extraction with sign-off's rules, repair where setup misses 0.05 ns
+                                 or hold 0.07 ns, GDS and picture
+``compact``                      release 2.0: the flow's stages in ``build/compact``, then the ECO
+                                 stage on the routed database (extraction, repair with the same
+                                 margins, extraction), GDS and picture
+``lp``                           release 2.1: the second patch on release 2.0's RTL in ``build/lp``,
+                                 its synthesis, the flow's stages and the same ECO stage
+``lp-rtl``                       release 2.1's patched RTL and design description, for reading
+``compact-place``, ``lp-place``  the two derivatives through placement
+``signoff``                      every release, the four sign-off runs, the checksums and the own
+                                 checks (below)
+``handoff``                      release 2.1's views in ``build/lp/handoff``; ``handoff-2.0``,
+                                 ``handoff-1.1`` and ``handoff-1.0`` the earlier releases'
+``ci``                           the test command
+``power-analysis-2.0``           release 2.0's workload power by unit and class
+``power-analysis``               the same for release 2.1
+================================ ====================================================================
+
+The own checks run on a final layout: ``own-checks`` (release 1.0), ``own-checks-eco``,
+``own-checks-compact`` and ``own-checks-lp``. Each runs the stage report of the energy
+path, the broadcast fanout report, the insertion delay check, the scan order and shift
+simulation, the four-state reset simulation, the clock gating check, the spare case and
+equivalence of the final netlist with the release's RTL. Release 2.1's also runs the
+insertion delay check at the typical and fast corners against release 2.0's mean arrival,
+and its case (``check-arrival-case``). Each check has a bad input in ``tests/cases/`` that
+it must refuse, run by a ``-case`` target.
+
+Sign-off
+--------
+
+``make signoff`` rebuilds release 1.0 to GDS, release 1.1 from it, and releases 2.0 and 2.1
+from their patched RTL's synthesis, in about five minutes. It then runs the four
+configurations side by side at three threads each, each with its log in
+``build/signoff/``, checks that the final DEFs of releases 1.0, 1.1 and 2.0 have their
+released checksums, runs the own checks and equivalence on the four final layouts, and
+ends with release 2.0's checks and cases on its placed layout. It fails when any of them
+does. ``signoff run signoff/srch_lp.toml --release`` applies the release bars to release
+2.1.
+
+Continuous integration
+----------------------
+
+CI runs ``.ci/run`` on a clean clone (an empty home, the reference documents read-only
+beside it, 180 minutes). It installs what the checks use and calls ``make ci``, which
+aims at 20 minutes. The sign-off command's bench, coverage and mutant run on release
+2.1's RTL (``function-lp``) takes most of that time, so it runs in the background, and
+these steps run one after another beside it, each printing its time:
+
+* release 1.0's synthesis and flow through placement, which stops on an unconstrained
+  endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply;
+* on its placed layout, the floorplan check with its two cases, the broadcast fanout
+  report, the stage report, the scan, reset and clock gating checks, each with its case,
+  the cases of the SRAM model, the insertion delay check and the release checksums,
+  equivalence of the placed netlist with the RTL and the sign-off command's early run;
+* the bench on release 1.1's patched RTL (``bench-eco``);
+* release 2.1's synthesis and flow through placement, its floorplan check with the
+  channel case and the release's two floorplan cases, its scan checks with their cases,
+  its placement stage refusing a spare reach of 100 um and an unclocked functional flop,
+  equivalence of its placed netlist and its early run.
+
+The background run's output is kept in ``build/ci/function.log`` and printed at the end,
+and a failure in either half fails ``make ci``. Its four threads and a layout stage's
+eight stay within twelve.
+
+To fit in 20 minutes, CI takes no layout beyond placement. It leaves to ``make signoff``
+the clock tree, routing, final and ECO stages, release 1.1's change, the whole sign-off
+runs (the bench on releases 1.0 and 2.0's RTL, the simulations of the netlists, and
+coverage and mutants of the three earlier releases' RTL among them), the own checks and
+equivalence on the final layouts, release 2.0's placed-layout checks and their cases, and
+the stage, fanout, reset and clock gating checks on release 2.1's placed layout, which
+``make signoff`` runs on its final layout. The cases of release 1.1's change and of the
+hand-off check (``make check-eco-case``, ``make check-handoff-case``) run only from their
+own targets. The run times of CI are in the release records.

@@ -1,0 +1,94 @@
+Herford-SRCH open points and known weaknesses
+=============================================
+
+Nothing below stops a release from signing off. Each point says what was not checked,
+or what is weaker than it could be, and which record holds the figures.
+
+Checks left out or partial
+--------------------------
+
+- The kit's extra DRC rules are not part of ``make signoff``: a release of over 10,000
+  cells leaves them out, and the four sign-off configurations do the same. They were run
+  by hand on the GDS of releases 1.0 to 2.0, as was the stricter antenna deck of the
+  sign-off command's closing notes, and neither found anything (release records).
+  Density was not checked, so the chip must fill the block and check density.
+- Equivalence is proved in two steps with the let-offs that ``tools/`` describes:
+  glitches on clocks and resets are not looked for. The sign-off command's RTL check
+  rests some compare points on random cycles: 46 of 20,597 on commit 388cdd9 (capture
+  power sum), 160 on a48fde7 and 182 on release 2.0 (profile SRAM data pins).
+- The bench and the sign-off command's netlist simulations use the project's model of
+  the SRAM macros, not the kit's, so that a write with A_REN high fails the bench. It
+  was written from the pin functions that the kit's model states and covers only the
+  pins that the block uses: the bit masks act, and the BIST port is not modelled.
+- The sign-off command's record keeps its main figures only, so release 1.1's frozen
+  figures (cells added, nets routed again) are printed as goals without a bound and
+  written down in the release 1.1 record, not compared by the record check.
+- The locked limits of release 2.1 fix the power check's workload, and the sign-off
+  command refuses a configuration that names another. A window (``power.from_ns``,
+  ``power.to_ns``) is not refused, so only the configuration's text, which has no
+  ``[power]`` table, keeps one out.
+- The power split between register clock pins and register data is an estimate from
+  the typical Liberty's CLK pin energy and each pin's toggle rate (power analysis
+  record). The sign-off command gives the other classes directly.
+- The power recovery trials ran the flow only: their slack and clock arrival are the
+  flow's estimates, and only their power is a sign-off figure.
+
+Design and layout
+-----------------
+
+- Release 2.1 keeps the SRAM read enable tied to the inverse of the write enable, and so
+  the idle edges' 0.174 mW, because the power check would count a read enable that
+  follows ``A_MEN`` as about a third of the reads' energy (specification, SRAM
+  read enable).
+- Release 1.0's flow takes the via resistances that the layout tool's platform settings
+  give, a tenth of the technology LEF's. Sign-off, the hand-off, release 1.1's change and
+  the flows of releases 2.0 and 2.1 take the LEF's values. Release 1.0's settings stay
+  as released, so that it keeps building byte for byte.
+- The tree builder lifts the root buffer 153 um off the ``clk_core`` pin in releases 2.0
+  and 2.1 and puts the first branch east of the die centre, which makes their clock
+  about 0.12 ns later than it need be (power analysis record). Why it does so was not
+  examined, and release 2.1 keeps release 2.0's arrival on purpose.
+- Two spare clusters of releases 2.0 and 2.1 stand in the rows of the channel between the
+  profile SRAMs, which are meant for the lower SRAM's read registers, hold buffers and tie
+  cells, because their grid points fell inside the upper SRAM's halo. They take 24 small
+  cells of about 60 x 416 um of rows.
+- Release 2.0's floorplan trials ran the layout tool's flow only: the trial with a channel
+  of the two halos alone (40 um) routed without overflow, against the plan's prediction,
+  and sign-off was not run on it.
+- The floorplan check holds the derivatives' outline to a table entry that repeats their
+  settings, and the starting utilization to 64% within half a point; the die and core
+  numbers are compared exactly.
+- Release 1.1's gated flops land 0.02 to 0.05 ns before the other flops' mean at the
+  slow corner, and the change's feedback multiplexers of the three gated registers stay
+  in its layout, redundant behind the gates.
+- The hand-off's corners differ in wire capacitance alone, as in sign-off, and wire
+  resistance is nominal at every corner. The layout tool's extraction gives more wire
+  capacitance than sign-off's, so the views' hold slacks are up to 0.07 ns below
+  sign-off's (integration notes, Views). The hand-off GDS and stage report hold time
+  stamps and run times, so they differ from build to build; the final DEFs do not.
+
+Function and verification
+-------------------------
+
+- Two branches of releases 1.1 to 2.1's RTL cannot be reached: the implicit hold of
+  ``named_q`` and of ``valid_q``, since their gated clocks tick only under the enables
+  that the hold excludes.
+- The restart bit relies on the sender: a window moved against the cell's timing without
+  it keeps the old profile, as the window run shows.
+- The 24-bit saturation of the non-coherent sum can never act (the interface document
+  derives the bound), so its branch is not reachable by any test.
+- A four-state simulation of the RTL that starts from unknown registers, or from all
+  ones, fires four of the RTL's assertions (code load, dump while draining, profile read
+  and write in one bank, insertion during report) in the edges before the bench first
+  asserts ``rst_n``, because the state is then arbitrary and the synchronized reset is
+  high. The sign-off command's runs start from zero and see none; the project's enable
+  share run starts from zero for the same reason.
+- ``NUM_CORR`` is 24, the smallest value the architects accept, because the design at 32
+  has 36,456 logic cells.
+
+Continuous integration
+----------------------
+
+- CI's time rests on the mutant run in the background, which sets it (release records).
+  A slower mutant run would leave less margin, and a failing step still waits for the
+  mutant run to end.

@@ -683,6 +683,17 @@ gate of its own, ``u_seq.u_gate_dump``, enabled when the strobe's next value dif
 its present one, so it passes two edges a dump. 104 functional flops stay on the free
 clock, and the clock gating check judges release 2.1 with those two rows left out.
 
+Layout
+~~~~~~
+
+Release 2.1 is laid out afresh by the flow's stages in release 2.0's frozen die and core,
+with its macro arrangement, placement density and spare grid. Its pins stand exactly where
+release 2.0's do, not only within the same spans: ``lp/pins_release_2_0.tcl``, generated
+from release 2.0's final DEF by ``scripts/pin_positions.tcl`` (``make lp-pins``), gives
+each port's layer, centre and size, the floorplan stage places every pin there, and the
+floorplan check holds the placed pins to the table. So release 2.1's abstract fits a chip
+routed to release 2.0's.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -690,10 +701,13 @@ The tree builder puts its root buffer at the root of the tree and at the root of
 gate's branch, so release 2.0's sg13g2_buf_16 stood behind each of its 150 gates, each
 driving a few leaf buffers. Release 2.1 builds the tree with sg13g2_buf_8 at the roots and
 sg13g2_buf_4 and sg13g2_buf_8 below, in clusters of 8 sinks within 120 um as before. On
-the trials (run record "Power recovery trials") this saved 0.76 mW and kept the flow's
-mean arrival within 0.01 ns of release 2.0's at the slow corner and 0.06 ns at the fast,
-where buf_4 at the roots made the slow corner's arrival 0.12 ns later or more. The tree
-still balances the SRAM clock pins against the flops' mean as in release 2.0.
+the trials (run record "Power recovery trials") this saved 0.76 mW, where buf_4 at the
+roots made the slow corner's arrival 0.12 ns later or more. On release 2.1's final layout
+sign-off's mean arrival at the flops moved by +0.029, -0.016 and -0.039 ns at the slow,
+typical and fast corners against release 2.0's, inside the 0.1 ns that the release may
+move, which the insertion delay check holds at every corner against release 2.0's
+figures (``clock_arrival_reference`` in ``lp/settings.tcl``). The tree still balances the
+SRAM clock pins against the flops' mean as in release 2.0.
 
 SRAM read enable
 ~~~~~~~~~~~~~~~~

@@ -38,6 +38,18 @@ compact C40, channel 40 um  ee69075 routed       0.00      0.00   0.097  0      
 compact, first sign-off     585b4cb sign-off     0.00      0.00   0.079  0         0        73%   747,781
 compact with record         41d0bc3 sign-off     0.00      0.00   0.079  0         0        73%   747,781
 release 2.0, clean clone    cc52bc1 sign-off     0.00      0.00   0.079  0         0        73%   747,781
+power trial A, 2.0 RTL      71fa5ba routed       0.00      0.00   0.081  0         0        73%   746,353
+power trial L1              71fa5ba routed       0.00      0.00   0.098  0         0        73%   749,269
+power trial L2              71fa5ba routed       0.00      0.00   0.085  0         0        73%   747,513
+power trial L2B             71fa5ba routed       0.00      0.00   0.065  0         0        72%   741,355
+power trial L2C             71fa5ba routed       0.00      0.00   0.068  0         0        72%   738,998
+power trial L2D             71fa5ba routed       0.00      0.00   0.098  0         0        73%   743,811
+power trial L2E             71fa5ba routed       0.00      0.00   0.094  0         0        73%   746,103
+power trial L2D1            71fa5ba routed       0.00      0.00   0.091  0         0        72%   741,921
+power trial L2D2            71fa5ba routed       0.00      0.00   0.068  0         0        73%   756,060
+power trial L2D3            71fa5ba routed       0.00      0.00   0.093  0         0        72%   741,014
+power trial L2F             71fa5ba routed       0.00      0.00   0.083  0         0        73%   742,852
+power trial L3              e8020e9 routed       0.00      0.00   0.080  0         0        73%   743,944
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -59,6 +71,8 @@ Records:
 - Release 1.1
 - Compact floorplan trials
 - Release 2.0
+- Power analysis of release 2.0
+- Power recovery trials
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the
@@ -78,3 +92,10 @@ routed database before the derivative had its ECO stage, which passed every chec
 record (no row yet), the second on the ECO stage's output, which repaired nothing
 (setup +0.596 ns and hold +0.078 ns on its extraction, margins 0.05 and 0.07 ns) and wrote
 the derivative's rows in ``signoff.csv``. The last row is release 2.0's release build.
+
+The power trial rows are the layouts that chose release 2.1's RTL changes and clock tree
+settings, each routed through the flow's final stage at eight threads in a scratch
+folder and judged by the sign-off command's power check alone. The first eleven ran the
+stage scripts of commit 71fa5ba with the trial's RTL and clock tree settings, the last
+those of commit e8020e9 with release 2.1's RTL and settings (record: Power recovery
+trials). Their hold is the flow's own figure, not sign-off's.

@@ -1,23 +1,25 @@
 Herford-SRCH integration notes
 ==============================
 
-``srch`` is delivered as a hard block for a flat placement in the chip. Three releases
-build from one checkout. Release 2.0, commit cc52bc1, is the compact derivative
-``srch_compact``: release 1.1's design laid out afresh in a die of 1,692.96 x 1,137.78 um. Release 1.1 (commit
-455a146) is an engineering change on release 1.0 (commit e7c1431): three more registers
-behind clock gates and 33 clusters of spare cells, with the outline, pins, ports and every
-cell of release 1.0 unchanged. All three have the same ports, modes, corners and duties of
-the chip. The sections up to Spare cells describe release 1.1, with figures from its
-release build (the release 1.1 record in ``runs/``), and the last section gives release
-2.0's outline, pins, macros, views and figures.
+``srch`` is delivered as a hard block for a flat placement in the chip. Four releases
+build from one checkout. Release 2.1, ``srch_lp``, is release 2.0 with less power, in
+release 2.0's outline with its pins, macros and clock arrival. Release 2.0, commit
+cc52bc1, is the compact derivative ``srch_compact``: release 1.1's design laid out afresh
+in a die of 1,692.96 x 1,137.78 um. Release 1.1 (commit 455a146) is an engineering change
+on release 1.0 (commit e7c1431): three more registers behind clock gates and 33 clusters of
+spare cells, with the outline, pins, ports and every cell of release 1.0 unchanged. All
+four have the same ports, modes, corners and duties of the chip. The sections up to Spare
+cells describe release 1.1, with figures from its release build (the release 1.1 record in
+``runs/``), and the last two sections give release 2.0's and release 2.1's outline, pins,
+macros, views and figures.
 
 Views
 -----
 
-``make handoff`` builds release 2.0's views from its final layout into
-``build/compact/handoff/``, ``make handoff-1.1`` builds release 1.1's from the change's final
+``make handoff`` builds release 2.1's views from its final layout into ``build/lp/handoff/``,
+``make handoff-2.0`` release 2.0's into ``build/compact/handoff/``, ``make handoff-1.1`` builds release 1.1's from the change's final
 layout into ``build/eco/handoff/``, and ``make handoff-1.0`` builds release 1.0's from its
-final layout into ``build/handoff/``. The three sets have the same files. Corner names are those of the kit's
+final layout into ``build/handoff/``. The four sets have the same files. Corner names are those of the kit's
 libraries, and a dash means that the view holds for every corner or mode.
 
 ================================== ======= ===== ===============================================
@@ -294,3 +296,48 @@ cluster. Names follow release 1.1's pattern, with the gap clusters named ``g0`` 
 (``spare_g0_dff``, ``spare_g0_tielo1_net``). Two of the grid's clusters stand in the rows
 between the profile SRAMs and two just above the stack, where the grid points fell inside
 a macro's halo.
+
+Power recovery (release 2.1)
+----------------------------
+
+Release 2.1, ``srch_lp``, is release 2.0 with 12.8% less power on the workload. Its ports,
+port budgets, pin layers, supply pins, modes, corners and duties of the chip are release
+2.0's, and so are its die, core, macro arrangement and spare grid. Its pins stand at
+release 2.0's positions exactly, so its abstract differs from release 2.0's only inside
+the outline (obstructions and antenna figures), and a chip routed to release 2.0 takes it
+without moving a wire to the block's pins.
+
+Power and clock arrival of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sustained workload the block draws 31.7 mW at the typical corner (release 2.0:
+36.4 mW), 22.05 uJ over the workload's 694.8 us, with 7.9 mW in the SRAMs and 5.2 mW in the
+clock tree. The static drop inside the block is 1.1 mV (0.09%).
+
+The mean clock arrival at the registers is 1.55 ns at the slow corner, 0.96 ns typical and
+0.62 ns fast (sign-off), within 0.04 ns of release 2.0's 1.52, 0.98 and 0.66 ns, so a chip
+whose tree was balanced to release 2.0 needs no change for release 2.1. The SRAM clock
+pins lead the registers' mean by 0.07 to 0.42 ns at every corner, as in release 2.0.
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the same files as for release 1.1 (see Views above) from release
+2.1's final layout, the output of its ECO stage, into ``build/lp/handoff/``, with the same
+corners, modes, extraction rules and read-back checks. The release record gives the
+views' checksums. The sessions that wrote release 2.1's views in its release build report
+these worst slacks:
+
+======= ======= ========== =========
+Mode    Corner  Setup (ns) Hold (ns)
+======= ======= ========== =========
+func    slow    +0.702     +0.277
+func    typical +2.127     +0.154
+func    fast    +2.695     +0.076
+shift   slow    +32.637    +0.277
+shift   typical +35.503    +0.154
+shift   fast    +37.126    +0.076
+======= ======= ========== =========
+
+The views' hold at the fast corner is 0.013 ns below sign-off's +0.089 ns, since the
+layout tool's extraction gives more wire capacitance than sign-off's (Views above).

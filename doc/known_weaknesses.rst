@@ -9,13 +9,20 @@ Checks left out or partial
 
 - The kit's extra DRC rules are not part of ``make signoff``: a release of over 10,000
   cells leaves them out, and the four sign-off configurations do the same. They were run
-  by hand on the GDS of releases 1.0 to 2.0, as was the stricter antenna deck of the
-  sign-off command's closing notes, and neither found anything (release records).
+  by hand on the GDS of releases 1.0 to 2.0, not on release 2.1's. The stricter antenna
+  deck of the sign-off command's closing notes ran on the GDS of every release. Neither
+  found anything (release records).
   Density was not checked, so the chip must fill the block and check density.
 - Equivalence is proved in two steps with the let-offs that ``tools/`` describes:
   glitches on clocks and resets are not looked for. The sign-off command's RTL check
   rests some compare points on random cycles: 46 of 20,597 on commit 388cdd9 (capture
   power sum), 160 on a48fde7 and 182 on release 2.0 (profile SRAM data pins).
+- In release 2.1's release build, the sign-off command's RTL check of release 1.1
+  reported 1,752 registers as differing from the RTL, all through the 82 broadcast copies
+  that it left unpaired, while it ran as one of five sign-off runs side by side. On the
+  same build it passed alone, and release 2.0's build had passed it with the same
+  netlist. So that ``make signoff`` run did not give four PASS verdicts, and a run with
+  fewer configurations side by side is the safer one (record: Release 2.1).
 - The bench and the sign-off command's netlist simulations use the project's model of
   the SRAM macros, not the kit's, so that a write with A_REN high fails the bench. It
   was written from the pin functions that the kit's model states and covers only the

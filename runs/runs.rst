@@ -50,6 +50,8 @@ power trial L2D2            71fa5ba routed       0.00      0.00   0.068  0      
 power trial L2D3            71fa5ba routed       0.00      0.00   0.093  0         0        72%   741,014
 power trial L2F             71fa5ba routed       0.00      0.00   0.083  0         0        73%   742,852
 power trial L3              e8020e9 routed       0.00      0.00   0.080  0         0        73%   743,944
+release 2.1 with record     ffce133 sign-off     0.00      0.00   0.089  0         0        73%   746,165
+release 2.1, clean export   b738d54 sign-off     0.00      0.00   0.089  0         0        73%   746,165
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -73,6 +75,7 @@ Records:
 - Release 2.0
 - Power analysis of release 2.0
 - Power recovery trials
+- Release 2.1
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the
@@ -99,3 +102,6 @@ folder and judged by the sign-off command's power check alone. The first eleven 
 stage scripts of commit 71fa5ba with the trial's RTL and clock tree settings, the last
 those of commit e8020e9 with release 2.1's RTL and settings (record: Power recovery
 trials). Their hold is the flow's own figure, not sign-off's.
+The last two rows are release 2.1's sign-off runs: the run with the record option on the
+working tree of ffce133, which wrote its rows in ``signoff.csv``, and its release build
+from an export of b738d54.

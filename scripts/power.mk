@@ -21,3 +21,32 @@ power-analysis-2.0: compact
 .PHONY: power-analysis
 power-analysis: lp
 	$(call power_analysis,$(LP_SIGNOFF_CONFIG),$(POWER_DIR)/2.1,$(LP_ECO_DIR)/final.v,$(LP_RTL))
+
+# routed wire and extracted capacitance of releases 2.0 and 2.1 by net class and unit
+.PHONY: wire-compare
+wire-compare: compact lp
+	mkdir -p $(POWER_DIR)
+	WIRE_ODB=$(COMPACT_ECO_DIR)/final.odb WIRE_SPEF=$(COMPACT_ECO_DIR)/final.spef WIRE_OUT=$(POWER_DIR)/wire_2.0.tsv \
+	  $(PNR) scripts/wire_compare.tcl
+	WIRE_ODB=$(LP_ECO_DIR)/final.odb WIRE_SPEF=$(LP_ECO_DIR)/final.spef WIRE_OUT=$(POWER_DIR)/wire_2.1.tsv \
+	  $(PNR) scripts/wire_compare.tcl
+	WIRE_COMPARE="2.0 $(POWER_DIR)/wire_2.0.tsv 2.1 $(POWER_DIR)/wire_2.1.tsv" tclsh scripts/wire_compare.tcl \
+	  > $(POWER_DIR)/wire_compare.rpt
+	cat $(POWER_DIR)/wire_compare.rpt
+
+# the clock tree stage alone on the placed databases of releases 2.0 and 2.1, as built and with a bound on skew
+CLOCK_TREE_TRIALS := "" "-max_skew 0.2" "-max_skew 0.1"
+
+.PHONY: clock-tree-trials
+clock-tree-trials: compact lp
+	mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/clock_tree_trials.rpt
+	for options in $(CLOCK_TREE_TRIALS); do \
+	  for release in $(COMPACT_DIR):$(COMPACT_SETTINGS) $(LP_DIR):$(LP_SETTINGS); do \
+	    FLOW_DIR=$${release%%:*} FLOW_OVERRIDES=$${release#*:} TRIAL_OPTIONS="$$options" \
+	      $(PNR) scripts/clock_tree_trial.tcl > $(POWER_DIR)/clock_tree_trial.log 2>&1 \
+	      || { tail -n 5 $(POWER_DIR)/clock_tree_trial.log; exit 1; }; \
+	    grep "^trial:" $(POWER_DIR)/clock_tree_trial.log >> $(POWER_DIR)/clock_tree_trials.rpt; \
+	  done; \
+	done
+	cat $(POWER_DIR)/clock_tree_trials.rpt

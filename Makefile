@@ -241,12 +241,27 @@ own-checks: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
 # release 1.0's layout, the engineering change on it, the compact derivative and the power recovery each have a
-# configuration of their own. The four runs go side by side at three threads each, each with its own log. The three
-# released layouts must then still have their checksums, the own checks follow on every layout, and release 2.0's
-# checks and cases on its placed layout close the run.
-SIGNOFF_RUNS := $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) \
-  $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG) $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG)
-SIGNOFF_THREADS := 3
+# configuration of their own, run with its own log. The runs go two at a time at six threads each, the longest first
+# (release 2.1's, then 1.0's). The checksums and the own checks follow one after another, and a sampler records the load
+# in build/signoff/load.tsv. A run's tools take up to about a core more than its thread count: one run at three threads
+# peaked at 5.0 cores and 8.8 GB, one at seven at 8.0 cores and 11.0 GB, on a machine of 15 cores and 47 GB. Five runs
+# side by side at three threads could ask for about 25 cores at their peaks, and under that load the sign-off command's
+# rtl check of release 1.1 once gave up its proof (record: Release 2.1).
+SIGNOFF_RUNS := $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG) $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) \
+  $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG)
+SIGNOFF_LANES := 2
+SIGNOFF_THREADS := 6
+SIGNOFF_TARGETS := $(foreach run,$(SIGNOFF_RUNS),signoff-run-$(firstword $(subst :, ,$(run))))
+
+.PHONY: $(SIGNOFF_TARGETS)
+$(SIGNOFF_TARGETS): signoff-run-%:
+	@mkdir -p build/signoff
+	@echo "signoff: $* started at $$(date +%T)"
+	@start=$$(date +%s); \
+	  signoff run $(patsubst $*:%,%,$(filter $*:%,$(SIGNOFF_RUNS))) -j $(SIGNOFF_THREADS) --out build/signoff/$* \
+	    > build/signoff/$*.log 2>&1; \
+	  status=$$?; echo "signoff: $* ended with exit status $$status after $$(($$(date +%s) - start)) s" \
+	    | tee -a build/signoff/$*.log; exit $$status
 
 # released final DEFs
 RELEASE_1_0_SHA256 := 5589bf66a1cb2697a0142056b108dc9a72e04bd505a981ac7b663e3463dc4eae
@@ -266,13 +281,9 @@ check-release-case: $(FLOW_DIR)/3_place.def
 
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact lp
 	mkdir -p build/signoff
-	status=0; pids=""; \
-	  for run in $(SIGNOFF_RUNS); do \
-	    signoff run $${run#*:} -j $(SIGNOFF_THREADS) --out build/signoff/$${run%%:*} \
-	      > build/signoff/$${run%%:*}.log 2>&1 & \
-	    pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
+	python3 scripts/load_monitor.py record build/signoff/load.tsv 5 & monitor=$$!; \
+	  status=0; \
+	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) $(SIGNOFF_TARGETS) || status=1; \
 	  for run in $(SIGNOFF_RUNS); do echo "== $${run#*:}"; cat build/signoff/$${run%%:*}.log; done; \
 	  $(call release_check,$(FLOW_DIR)/final.def,$(RELEASE_1_0_SHA256),1.0) || status=1; \
 	  $(call release_check,$(ECO_DIR)/final.def,$(RELEASE_1_1_SHA256),1.1) || status=1; \
@@ -281,7 +292,9 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco c
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
 	  $(MAKE) --no-print-directory own-checks-lp || status=1; \
-	  for step in $(COMPACT_PLACED_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+	  for step in $(COMPACT_PLACED_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	  kill $$monitor; wait $$monitor; python3 scripts/load_monitor.py summary build/signoff/load.tsv; \
+	  exit $$status
 
 # hand-off views
 

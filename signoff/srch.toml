@@ -1,5 +1,8 @@
 include = "signoff/srch.limits.toml"
 design = "design.json"
+# the rtl check's proof once ran out of time while five sign-off runs shared the machine, so every tool gets
+# twice its time-out
+patience = 2
 
 [files]
 synth = "build/synth/srch.v"

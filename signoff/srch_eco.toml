@@ -1,6 +1,9 @@
 include = "signoff/srch.limits.toml"
 name = "srch-eco"
 design = "build/eco/design.json"
+# the rtl check's proof once ran out of time while five sign-off runs shared the machine, so every tool gets
+# twice its time-out
+patience = 2
 
 [files]
 synth = "build/eco/synth/srch.v"

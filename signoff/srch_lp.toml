@@ -1,6 +1,9 @@
 include = "signoff/srch_lp.limits.toml"
 name = "srch_lp"
 design = "build/lp/design.json"
+# the rtl check's proof once ran out of time while five sign-off runs shared the machine, so every tool gets
+# twice its time-out
+patience = 2
 
 [files]
 synth = "build/lp/synth/srch.v"

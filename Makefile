@@ -267,6 +267,7 @@ $(SIGNOFF_TARGETS): signoff-run-%:
 RELEASE_1_0_SHA256 := 5589bf66a1cb2697a0142056b108dc9a72e04bd505a981ac7b663e3463dc4eae
 RELEASE_1_1_SHA256 := 1318985f7d26d6b2065166f25af0c851027b9f60dfc0cd7118bec2d146935ca2
 RELEASE_2_0_SHA256 := 65b68ae335fe29b3e87b7267de8e21679b9970046348de8bfd8381ed228d0a05
+RELEASE_2_1_SHA256 := 65f78dbcd11c1a0c23fc1d5c19f4fee2acf620cc777ccf0f88f11a2fe455943b
 
 # with the words DEF SHA256 RELEASE
 release_check = { test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(2) \
@@ -279,6 +280,18 @@ check-release-case: $(FLOW_DIR)/3_place.def
 	grep "is not release 1.0's layout" $(FLOW_DIR)/check_release_case.log
 	@echo "check-release-case: the check refused the other layout"
 
+# release 2.1's final DEF with its first placed cell moved east by one site
+.PHONY: check-release-lp-case
+check-release-lp-case: lp
+	mkdir -p $(LP_DIR)/release_case
+	awk '!moved && / PLACED \( [0-9]+ [0-9]+ \)/ { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } \
+	  moved = 1 } { print }' $(LP_ECO_DIR)/final.def > $(LP_DIR)/release_case/final.def
+	! cmp -s $(LP_ECO_DIR)/final.def $(LP_DIR)/release_case/final.def
+	! ($(call release_check,$(LP_DIR)/release_case/final.def,$(RELEASE_2_1_SHA256),2.1)) \
+	  > $(LP_DIR)/release_case/check.log
+	grep "is not release 2.1's layout" $(LP_DIR)/release_case/check.log
+	@echo "check-release-lp-case: the check refused the moved cell"
+
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact lp
 	mkdir -p build/signoff
 	python3 scripts/load_monitor.py record build/signoff/load.tsv 5 & monitor=$$!; \
@@ -288,6 +301,7 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco c
 	  $(call release_check,$(FLOW_DIR)/final.def,$(RELEASE_1_0_SHA256),1.0) || status=1; \
 	  $(call release_check,$(ECO_DIR)/final.def,$(RELEASE_1_1_SHA256),1.1) || status=1; \
 	  $(call release_check,$(COMPACT_ECO_DIR)/final.def,$(RELEASE_2_0_SHA256),2.0) || status=1; \
+	  $(call release_check,$(LP_ECO_DIR)/final.def,$(RELEASE_2_1_SHA256),2.1) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \

@@ -243,10 +243,11 @@ own-checks: $(FLOW_DIR)/final.def
 # release 1.0's layout, the engineering change on it, the compact derivative and the power recovery each have a
 # configuration of their own, run with its own log. The runs go two at a time at six threads each, the longest first
 # (release 2.1's, then 1.0's). The checksums and the own checks follow one after another, and a sampler records the load
-# in build/signoff/load.tsv. A run's tools take up to about a core more than its thread count: one run at three threads
-# peaked at 5.0 cores and 8.8 GB, one at seven at 8.0 cores and 11.0 GB, on a machine of 15 cores and 47 GB. Five runs
-# side by side at three threads could ask for about 25 cores at their peaks, and under that load the sign-off command's
-# rtl check of release 1.1 once gave up its proof (record: Release 2.1).
+# in build/signoff/load.tsv. A run's tools take more cores than its thread count at their peaks: one run at three
+# threads peaked at 5.0 cores and 8.8 GB, one at seven at 8.0 cores and 11.0 GB, and runs at six at up to 10.0 cores and
+# 10.7 GB, on a machine of 15 cores and 47 GB. Five runs side by side at three threads could ask for about 25 cores at
+# their peaks, and under that load the sign-off command's rtl check of release 1.1 once gave up its proof. Two runs at
+# six threads peaked at 13.5 cores over a minute and 20.9 GB (record: Release 2.1).
 SIGNOFF_RUNS := $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG) $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) \
   $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG)
 SIGNOFF_LANES := 2

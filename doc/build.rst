@@ -27,7 +27,8 @@ that ``tools/`` names (synthesis, place and route, simulation, equivalence), Ver
 OpenROAD, Yosys and KLayout, the IHP SG13G2 kit in ``$PDK_ROOT`` and OpenROAD's flow
 platforms in ``$FLOW_HOME``. ``tools/README.rst`` gives their versions and which tool runs
 each step. Synthesis and layout stages run at eight threads, since their results depend
-on the thread count; sign-off runs take ``THREADS`` (four by default).
+on the thread count. Sign-off runs take ``THREADS`` (four by default), except those of
+``make signoff``, which are pinned at six.
 
 Targets
 -------
@@ -55,6 +56,10 @@ Target                           Builds or runs
 ``ci``                           the test command
 ``power-analysis-2.0``           release 2.0's workload power by unit and class
 ``power-analysis``               the same for release 2.1
+``wire-compare``                 routed wire and extracted capacitance of releases 2.0 and 2.1 by
+                                 net class and unit
+``clock-tree-trials``            the clock tree stage alone on releases 2.0's and 2.1's placed
+                                 databases, as built and with a bound on skew
 ================================ ====================================================================
 
 The own checks run on a final layout: ``own-checks`` (release 1.0), ``own-checks-eco``,
@@ -71,12 +76,34 @@ Sign-off
 
 ``make signoff`` rebuilds release 1.0 to GDS, release 1.1 from it, and releases 2.0 and 2.1
 from their patched RTL's synthesis, in about five minutes. It then runs the four
-configurations side by side at three threads each, each with its log in
-``build/signoff/``, checks that the final DEFs of releases 1.0, 1.1 and 2.0 have their
-released checksums, runs the own checks and equivalence on the four final layouts, and
-ends with release 2.0's checks and cases on its placed layout. It fails when any of them
-does. ``signoff run signoff/srch_lp.toml --release`` applies the release bars to release
-2.1.
+configurations two at a time, each at six threads and with its log in ``build/signoff/``:
+``srch_lp`` and ``srch`` first, since they take longest, then ``srch-eco`` and
+``srch_compact`` as each of the two frees its place. At six threads a run's tools took up
+to 10 cores for a few seconds and up to 10.7 GB, and the two runs together peaked at 13.5
+cores over a minute and 20.9 GB, on a machine of 15 cores and 47 GB (record: Release 2.1).
+Every configuration sets ``patience = 2``, which doubles the time-out of every tool that
+the sign-off command starts. When the
+runs have ended, the target checks the final DEFs of all four releases against their
+released checksums, runs the own checks and equivalence on the four final layouts one
+after another, and ends with release 2.0's checks and cases on its placed layout. A
+sampler records the load of each run in ``build/signoff/load.tsv`` and prints its summary
+at the end. The target fails when any of these fails. It took 77 minutes in
+release 2.1's second release build (record: Release 2.1).
+
+``make check-release-lp-case`` moves one placed cell of release 2.1's final DEF by a site
+and shows the checksum check refusing it, as ``make check-release-case`` does with release
+1.0's placed DEF.
+
+Release procedure
+-----------------
+
+A release build starts from a clean export of the release commit, without git history and
+with an empty build folder, and runs ``make signoff``. When it has ended, ``signoff run
+signoff/srch_lp.toml -j 6 --release`` applies the release bars to release 2.1 on the same
+build. It must not start beside ``make signoff``, whose two runs already take the
+machine's cores at their peaks. Other long jobs, such as the kit's extra DRC rules (two
+threads, up to three cores and 6 GB), run beside the release run, not beside ``make
+signoff``. ``make handoff`` then writes release 2.1's views.
 
 Continuous integration
 ----------------------

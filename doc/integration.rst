@@ -316,8 +316,15 @@ clock tree. The static drop inside the block is 1.1 mV (0.09%).
 
 The mean clock arrival at the registers is 1.55 ns at the slow corner, 0.96 ns typical and
 0.62 ns fast (sign-off), within 0.04 ns of release 2.0's 1.52, 0.98 and 0.66 ns, so a chip
-whose tree was balanced to release 2.0 needs no change for release 2.1. The SRAM clock
-pins lead the registers' mean by 0.07 to 0.42 ns at every corner, as in release 2.0.
+whose tree was balanced to release 2.0 needs no change for the block's own arrival. The
+SRAM clock pins lead the registers' mean by 0.07 to 0.42 ns at every corner, as in
+release 2.0.
+
+The ``clk_core`` pin is a heavier load than in release 2.0. The block's root clock
+buffer stands near the die centre, so the pin's net runs 640 um inside the block, and the
+slow Liberty view gives the pin 0.077 pF against release 2.0's 0.037 pF. The chip's clock
+driver must be sized for it, and the chip's tree balanced with that load. The arrival
+figures above are measured from the pin and do not include the driver's delay.
 
 Views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~

@@ -52,6 +52,9 @@ power trial L2F             71fa5ba routed       0.00      0.00   0.083  0      
 power trial L3              e8020e9 routed       0.00      0.00   0.080  0         0        73%   743,944
 release 2.1 with record     ffce133 sign-off     0.00      0.00   0.089  0         0        73%   746,165
 release 2.1, clean export   b738d54 sign-off     0.00      0.00   0.089  0         0        73%   746,165
+load, ``srch_lp`` at 3      b738d54 sign-off     0.00      0.00   0.089  0         0        73%   746,165
+load, ``srch-eco`` at 7     17f1527 sign-off     0.00      0.00   0.073  0         0        62%   750,637
+release 2.1, second build   38f7012 sign-off     0.00      0.00   0.089  0         0        73%   746,165
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -102,6 +105,10 @@ folder and judged by the sign-off command's power check alone. The first eleven 
 stage scripts of commit 71fa5ba with the trial's RTL and clock tree settings, the last
 those of commit e8020e9 with release 2.1's RTL and settings (record: Power recovery
 trials). Their hold is the flow's own figure, not sign-off's.
-The last two rows are release 2.1's sign-off runs: the run with the record option on the
-working tree of ffce133, which wrote its rows in ``signoff.csv``, and its release build
-from an export of b738d54.
+The rows after the power trials are release 2.1's sign-off runs: the run with the record
+option on the working tree of ffce133, which wrote its rows in ``signoff.csv``, and its
+release build from an export of b738d54. The two load rows are whole sign-off runs on the
+build of b738d54, side by side with the sampler running, which measured what a run asks of
+the machine at three and seven threads; the second used the configuration of 17f1527, with
+``patience = 2``. The last row is ``srch_lp`` in the second release build, from an export
+of 38f7012, in which all four configurations passed (record: Release 2.1).

@@ -308,7 +308,7 @@ wrong result in a reachable case; low is a gap in the documents.
      - ``rtl/`` and the clock gating patch stay as released. Release 2.1's change is a
        second patch, ``lp/power_recovery.patch``, applied to release 2.0's patched copy in
        ``build/lp`` with a design description of its own. ``make signoff`` rebuilds the
-       four releases and checks the three released final DEFs' checksums.
+       four releases and checks the earlier releases' final DEFs against their checksums.
      - the release 2.1 build from a clean checkout, with the checksums of releases 1.0, 1.1
        and 2.0 (record: Release 2.1)
    * - 28

@@ -8,7 +8,9 @@ positions and spare grid. It was built once from a clean export of that commit, 
 git history (``git archive``, an empty build folder that was a link to a scratch folder,
 eight threads for synthesis and layout), and every result below comes from that one
 build unless a line says otherwise. The same build rebuilt releases 1.0, 1.1 and 2.0 byte
-for byte.
+for byte. Its ``make signoff`` did not give four SIGNOFF PASS verdicts, so the sign-off
+schedule was fixed and a second release build, of commit 38f7012, followed (Second
+release build).
 
 ============ ====================================================================
 Release      Final DEF, sha256
@@ -204,7 +206,8 @@ the 82 broadcast copies with their originals when it ran alone but not under tha
 A whole run of ``srch_eco`` alone on the same build, at four threads with nothing
 else running, then gave SIGNOFF PASS with 31 checks and the record 16 of 16, the rtl check
 7 of 7. So every configuration signed off on this build, but not all four in the one
-``make signoff`` run.
+``make signoff`` run. The next section gives the cause, and the section after it the
+second release build.
 
 The own checks and equivalence passed on the four final layouts, and release 2.0's
 checks and cases on its placed layout passed at the end. Release 2.1's lines::
@@ -231,13 +234,215 @@ and redrew it: the dump chain's stage 1 shift condition stuck at 1, which only c
 drained stage again. Its extra loads never reach the head, since a stage that takes a
 stale sum after its own drain is never shifted up again in that drain.
 
+Cause of the failed rtl check
+-----------------------------
+
+The failing run's check folder was kept. The check reads the RTL, builds one compare
+model of the RTL and the final netlist, and sweeps it with ABC. Its files give the time of
+each step. In the failing run the RTL had been read by 01:13:50, and for the next 35.6
+minutes the check wrote nothing. It then read the RTL a second time with another script
+(``read_slang-optimised``, which optimizes the RTL before the compare), and swept the
+model with a conflict limit of 100 where every passing run used 3,000::
+
+   failing run: yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 100; &sat -a -z -C 100; ...'
+   run alone:   yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 3000; &sat -a -z -C 3000; ...'
+
+The optimized model was a quarter of the size (``abc.aig`` 29,937 against 112,322
+bytes), and with that budget the 82 broadcast copies stayed unpaired: ``points.txt`` lists
+82 registers found only in the netlist, 1,752 unmatched registers behind them, and 71
+registers and 46 SRAM inputs undecided. Every passing run took its first read straight to
+the sweep. The time between the read and the sweep grew with the load on the run:
+
+==================================================== ======== ====================== =========
+Run of the rtl check (same netlist)                  Threads  Read to sweep          Result
+==================================================== ======== ====================== =========
+``--only rtl``, nothing else running                 3        1.3 min                pass
+whole ``srch-eco`` run beside one run and a DRC run  7        7.5 min                pass
+whole ``srch-eco`` run alone                         4        24.5 min               pass
+whole run, one of five runs side by side             3        over 35.6 min, gave up fail
+==================================================== ======== ====================== =========
+
+The check therefore has a time budget for its first way of proof, and the sign-off
+command's tools spend it while they share the run's threads with its other checks. Under
+five runs it ran out, and the fallback cannot pair cloned registers. The kernel log since
+the machine's start, which covers the run, shows no process killed for lack of memory,
+and no tool crashed. The cause is the check's time-out under load, not memory, and not the
+design or its netlist, which passed in every other run.
+
+What the sign-off runs ask of the machine was measured afterwards with
+``scripts/load_monitor.py``, which samples every process every 5 s and groups it by the
+sign-off run that started it. Two runs and the kit's extra DRC rules ran side by side on
+the build of b738d54, on a machine of 15 cores and 47 GB:
+
+===================================== ======= ======== ========= ===== =========== ===========
+Run                                   Threads Time     Busy core Mean  Peak cores, Peak memory
+                                                       seconds   cores 5 s / 60 s
+===================================== ======= ======== ========= ===== =========== ===========
+``srch_lp``, whole run, PASS          3       47.8 min 6,636     2.4   5.0 / 4.7   8.8 GB
+``srch-eco``, whole run, PASS         7       27.9 min 7,242     4.3   8.0 / 6.5   11.0 GB
+extra DRC rules, stopped after 41 min 2       \-       \-        1.5   3.0 / 2.9   6.0 GB
+===================================== ======= ======== ========= ===== =========== ===========
+
+A run's tools take more cores than its thread count at their peaks: here up to 2.0 more
+at three threads and 1.0 more at seven, and up to 4.0 more at six in the second release
+build below. The timing tool ran 16 threads and used up to 5.0 cores in the seven-thread
+run and 4.0 in the three-thread run; the C++ compile of the netlist simulation, ABC and KLayout each reached about 5
+cores at seven threads. Five runs at three threads could therefore ask for about 25 cores
+at their peaks, and up to about 44 GB, beside the stricter antenna deck. The run of
+``srch-eco`` here used the configuration with ``patience = 2``, the run of ``srch_lp`` the
+released one.
+
+The fix is in ``make signoff``. Its four runs go two at a time at six pinned threads each,
+``srch_lp`` and ``srch`` first (they took longest in the failing build, 55.4 and 54.6
+minutes), then ``srch-eco`` and ``srch_compact``. In the second release build the two
+runs together peaked at 13.5 cores over a minute and 20.9 GB. The checksums, the own checks and equivalence follow one after another, and a
+sampler records the load. Every configuration also sets ``patience = 2``, which doubles
+the time-out of each tool that the command starts, so that the rtl check has room on a
+busy machine. No limit, netlist or input of the check changed. The release run starts
+after ``make signoff``, and the extra DRC rules ran beside it, with their threads
+counted.
+
+Second release build
+--------------------
+
+Commit 38f7012 holds the new schedule and ``patience = 2`` (17f1527) and the check of
+release 2.1's final DEF against its checksum (38f7012). It changes no RTL, flow script,
+setting, limit or bench. It was built once from a clean export of that commit, without
+git history, with an empty build folder that was a link to a scratch folder, an empty
+home, and eight threads for synthesis and layout.
+
+=================================================================================== ========== ================
+Command                                                                             Time       Result
+=================================================================================== ========== ================
+``make signoff``                                                                    77.2 min   exit 0
+``signoff run signoff/srch_lp.toml -j 6 --release --out build/signoff/release-2.1`` 30.3 min   exit 0, PASS
+``make check-release-lp-case``                                                      4 s        exit 0, refused
+``make wire-compare``, ``make clock-tree-trials``                                   14 s, 91 s exit 0
+``signoff run`` of the extra DRC rules (two threads)                                104.1 min  exit 0, 0 markers
+=================================================================================== ========== ================
+
+``make signoff`` built the four releases in 4.9 minutes, ran the four configurations in
+58.8 minutes, and took 13.6 minutes for the checksums, the own checks, equivalence and
+release 2.0's placed-layout checks. The sampler's figures for each run:
+
+================ ======== ======== ======================= =========== ===========
+Configuration    Started  Time     Verdict                 Peak cores, Peak memory
+                                                           5 s / 60 s
+================ ======== ======== ======================= =========== ===========
+``srch_lp``      04:34:58 28.3 min SIGNOFF PASS, 30 checks 9.3 / 6.9   9.3 GB
+``srch``         04:34:58 27.6 min SIGNOFF PASS, 30 checks 10.0 / 8.8  9.4 GB
+``srch-eco``     05:02:35 31.2 min SIGNOFF PASS, 31 checks 8.6 / 6.1   10.7 GB
+``srch_compact`` 05:03:15 29.8 min SIGNOFF PASS, 30 checks 8.9 / 6.9   9.9 GB
+================ ======== ======== ======================= =========== ===========
+
+Over the whole target the machine averaged 7.7 busy cores. It peaked at 13.5 cores over a
+minute and at 15.7 in one 5 s sample, in which every core was busy, and at 20.9 GB of
+its 47 GB. A run at six threads took up to about four cores more than its threads for a
+few seconds at a time (the timing tool up to 7.9 cores in ``srch_compact``, the C++
+compile of the netlist simulation up to 5.0), so the schedule has no room for another
+job beside it.
+
+Every figure of the four runs equals that of the first release build but the RTL
+simulation's run time, and the record check passed 16 of 16 in each. Release 1.1's rtl
+check passed 7 of 7 at 1,530 s: it had read the RTL by 05:13:09 and swept the model from
+05:19:59 with the conflict limit of 3,000. The four final DEFs had their released
+checksums::
+
+   signoff: build/flow/final.def is release 1.0's layout
+   signoff: build/eco/final.def is release 1.1's layout
+   signoff: build/compact/eco/final.def is release 2.0's layout
+   signoff: build/lp/eco/final.def is release 2.1's layout
+
+The own checks and equivalence passed on the four final layouts, with release 2.1's lines
+as in the first build, and release 2.0's checks and cases on its placed layout passed.
+``make handoff`` was not run in this build, so release 2.1's views are those of the first
+build, whose final DEF is the same. ``make check-release-lp-case`` showed the checksum
+check refusing release 2.1's final DEF with one cell moved by a site::
+
+   signoff: build/lp/release_case/final.def is not release 2.1's layout
+   check-release-lp-case: the check refused the moved cell
+
+The release run started when ``make signoff`` had ended, on the same build at six
+threads, with the kit's extra DRC rules beside it at two threads (Checks run by hand).
+Together they peaked at 9.7 cores over a minute and 14.1 GB. It passed with the same 30
+checks and nothing open::
+
+   PASS  drc          3 of 3 items passed, 1508 s
+   PASS  rtl          7 of 7 items passed, 1811 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS srch_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Wire length, release 2.0 against release 2.1
+--------------------------------------------
+
+``make wire-compare`` ran on this build's final layouts of releases 2.0 and 2.1. It takes
+every routed net's length from the layout and its capacitance from the layout's final
+extraction (the ECO stage's, with sign-off's rules), and groups the nets by class and by
+unit. A net's unit is that of its driver: registers, clock gates and macros by name, logic
+and buffers by the first named cell that they feed. The clock class holds the tree and
+the gated clocks, broadcast the nets from outside the correlator array into it, delay
+line the nets that the delay line drives, SRAM the nets at a macro pin, scan chain the
+nets whose only loads are scan data pins, and scan enable those whose only loads are scan
+enables. The script's totals (1.974 and 2.117 m) count the vias and so stand 0.6% above
+the sign-off command's wire length (1.961 and 2.104 m).
+
+============ ========= ========= ========= ======== ======== ======= =====
+Class        2.0 um    2.1 um    Change    2.0 pF   2.1 pF   Change  Share
+============ ========= ========= ========= ======== ======== ======= =====
+other        1,426,896 1,545,936 +119,040  217.87   240.80   +22.93  83.0%
+scan enable  88,327    118,275   +29,948   13.16    17.75    +4.60   20.9%
+broadcast    81,267    88,044    +6,777    12.08    12.93    +0.84   4.7%
+clock        209,737   216,469   +6,732    25.17    26.40    +1.23   4.7%
+scan chain   10,512    10,062    -450      1.14     1.13     -0.02   -0.3%
+SRAM         56,095    55,430    -665      6.64     6.56     -0.08   -0.5%
+delay line   101,021   82,990    -18,031   14.45    12.03    -2.42   -12.6%
+total        1,973,856 2,117,207 +143,351  290.51   317.59   +27.08  100%
+============ ========= ========= ========= ======== ======== ======= =====
+
+============= ========= ========= ======== ======== ======== ============ ============
+Unit          2.0 um    2.1 um    Change   2.0      2.1      Register     Register
+                                           cells    cells    spans, 2.0   spans, 2.1
+============= ========= ========= ======== ======== ======== ============ ============
+energy        202,923   266,450   +63,527  4,471    5,508    48,034       39,336
+rank          227,682   282,151   +54,469  6,203    6,339    29,539       47,484
+corr. array   454,267   476,745   +22,478  15,646   15,549   53,579       56,561
+parser        210,830   221,667   +10,837  5,268    5,308    34,821       36,196
+delay line    137,314   120,189   -17,125  1,517    1,222    81,873       70,753
+============= ========= ========= ======== ======== ======== ============ ============
+
+The register spans are the summed pin spans (half perimeters, um) of the nets that the
+unit's registers drive, without their scan loads. The other units moved by less than
+5,000 um each.
+
+The router took no longer ways in release 2.1: routed wire stands 1.09 and 1.10 times the
+nets' pin spans, and within 0.03 of release 2.0's ratio in every class. The extra wire
+comes from nets whose pins lie farther apart, in three places:
+
+- The energy unit, by design: the non-coherent sums written in place add 1,037 cells
+  (write decode and the read-ahead multiplexer over 576 flops) and 63.5 mm, while the
+  nets of its own registers span less than before.
+- The ranking list, by placement: its RTL is release 2.0's and it has 2% more cells, and
+  its cells stand as far from their centre as before (196 against 199 um on average),
+  but the nets of its registers span 61% more, so the placer put connected registers of
+  the list farther apart, beside an energy unit 1,037 cells larger. Why it did so was not
+  traced further.
+- The scan enable tree, by the scan stage: it is built from the first global placement,
+  grouped by place, and release 2.1 has 887 buffers on it (832 buf_1, 55 buf_2) against
+  release 2.0's 745 (562 buf_1 and 183 larger), with 30 mm more wire. The difference was
+  not traced further.
+
+The delay line without its two unread groups saves 18 mm. The 27.1 pF of extra wire
+capacitance (9.3%) lies mostly in logic nets (22.9 pF) and the scan enable tree (4.6 pF),
+which toggles only in shift, so it costs the workload little; the clock's 1.23 pF more
+is inside the clock power that the record gives.
+
 Hand-off views
 --------------
 
-``make handoff`` wrote release 2.1's views into ``build/lp/handoff/`` and checked them in
-3.2 minutes: every Liberty view and SPEF reads back, and the stage and fanout reports of the
-final layout pass. The GDS holds the stream writer's date and the stage report its run
-time, so their sums change with every build.
+In the first release build, ``make handoff`` wrote release 2.1's views into
+``build/lp/handoff/`` and checked them in 3.2 minutes: every Liberty view and SPEF reads
+back, and the stage and fanout reports of the final layout pass. The GDS holds the stream
+writer's date and the stage report its run time, so their sums change with every build.
 
 ================================== ================================================================
 File                               sha256
@@ -269,8 +474,19 @@ The sessions that wrote the views report these worst slacks (ns)::
 Checks run by hand
 ------------------
 
-The stricter antenna deck of the sign-off command's closing notes ran on this build's GDS
-in 19.1 minutes and wrote no marker.
+The stricter antenna deck of the sign-off command's closing notes ran on the first
+build's GDS in 19.1 minutes and wrote no marker.
+
+The kit's extra DRC rules ran on release 2.1's final GDS of the second release build
+(sha256 5648b1872998056e6e6ead42117ea34ae857fd0888be4d565c01eddf5da5bede), with the sign-off
+command's drc check alone from a scratch configuration that differs from
+``signoff/srch_lp.toml`` only in its name and ``extra_rules = true``, at two threads
+beside the release run. They took 104.1 minutes, up to 3.0 cores and 6.0 GB::
+
+   PASS  drc          3 of 3 items passed, 6245 s
+           note: density was not checked
+
+The deck ran 862 rules and wrote no marker.
 
 Continuous integration
 ----------------------
@@ -285,12 +501,16 @@ ecba398, before the pin positions were kept, took 14.0 minutes. Release 2.0's
 placed-layout steps moved from CI into ``make signoff``, where they passed in this build.
 The commits after 8146c47 change only documents and records.
 
+It passed again on a clean clone of commit 38f7012, which holds the new sign-off
+schedule, in 14.7 minutes, with the bench, coverage and mutant run at 883 s and the other
+steps at 747 s one after another. That run ended before the second release build
+started.
+
 Not checked
 -----------
 
-Density was not checked, in sign-off or by hand. The kit's extra DRC rules were not run
-on release 2.1's GDS (they ran by hand on releases 1.0 to 2.0 and found nothing), since
-they take about two hours. The power recovery trials ran the flow only, and their
+Density was not checked, in sign-off or by hand. The kit's extra DRC rules ran on release
+2.1's GDS only by hand, as on the earlier releases, since ``make signoff`` leaves them out. The power recovery trials ran the flow only, and their
 slack and arrival are the flow's estimates. The power split between register clock pins
 and data is an estimate from the Liberty. The SRAM read enable was not changed, and its
 0.174 mW stays (specification, SRAM read enable).

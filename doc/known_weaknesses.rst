@@ -9,20 +9,25 @@ Checks left out or partial
 
 - The kit's extra DRC rules are not part of ``make signoff``: a release of over 10,000
   cells leaves them out, and the four sign-off configurations do the same. They were run
-  by hand on the GDS of releases 1.0 to 2.0, not on release 2.1's. The stricter antenna
-  deck of the sign-off command's closing notes ran on the GDS of every release. Neither
-  found anything (release records).
+  by hand on the GDS of every release, release 2.1's in its second release build. The
+  stricter antenna deck of the sign-off command's closing notes ran on the GDS of every
+  release. Neither found anything (release records).
   Density was not checked, so the chip must fill the block and check density.
 - Equivalence is proved in two steps with the let-offs that ``tools/`` describes:
   glitches on clocks and resets are not looked for. The sign-off command's RTL check
   rests some compare points on random cycles: 46 of 20,597 on commit 388cdd9 (capture
   power sum), 160 on a48fde7 and 182 on release 2.0 (profile SRAM data pins).
-- In release 2.1's release build, the sign-off command's RTL check of release 1.1
-  reported 1,752 registers as differing from the RTL, all through the 82 broadcast copies
-  that it left unpaired, while it ran as one of five sign-off runs side by side. On the
-  same build it passed alone, and release 2.0's build had passed it with the same
-  netlist. So that ``make signoff`` run did not give four PASS verdicts, and a run with
-  fewer configurations side by side is the safer one (record: Release 2.1).
+- In release 2.1's first release build, the sign-off command's RTL check of release 1.1
+  gave up its first proof and failed, while five sign-off runs shared the machine: its
+  time budget ran out under that load, and its cheaper fallback left the 82 broadcast
+  copies unpaired. ``make signoff`` now runs two configurations at a time at six threads,
+  and every configuration doubles the tools' time-outs (``patience = 2``), and the second
+  release build (commit 38f7012) gave four SIGNOFF PASS verdicts in one run. The check's
+  budget is the sign-off command's own and is not printed, so a slower machine, or other
+  jobs beside ``make signoff``, can still run it out (record: Release 2.1).
+- The two sign-off runs of ``make signoff`` peaked at 13.5 cores over a minute and kept
+  the machine's 15 cores fully busy for a few seconds at a time, since a run's tools take
+  up to about four cores more than its six threads at their peaks (record: Release 2.1).
 - The bench and the sign-off command's netlist simulations use the project's model of
   the SRAM macros, not the kit's, so that a write with A_REN high fails the bench. It
   was written from the pin functions that the kit's model states and covers only the
@@ -51,10 +56,38 @@ Design and layout
   give, a tenth of the technology LEF's. Sign-off, the hand-off, release 1.1's change and
   the flows of releases 2.0 and 2.1 take the LEF's values. Release 1.0's settings stay
   as released, so that it keeps building byte for byte.
-- The tree builder lifts the root buffer 153 um off the ``clk_core`` pin in releases 2.0
-  and 2.1 and puts the first branch east of the die centre, which makes their clock
-  about 0.12 ns later than it need be (power analysis record). Why it does so was not
-  examined, and release 2.1 keeps release 2.0's arrival on purpose.
+- The clock tree stage gives the tree builder its cells, the sink clusters' size and
+  diameter and the root's wire rule, and no bound on skew. The tree builder then spends
+  skew on timing, as its log shows (``CTS-0901``: skew 778.8 ps in release 2.0, counted
+  from the clock gates' pins), and places the root buffer and the first branches to suit
+  it. In release 2.0 the root buffer stands 153 um above the ``clk_core`` pin and the first
+  branch 180 um east of the die centre. In release 2.1, whose root cell is a buf_8, the
+  root buffer stands near the die centre, so the port's own net runs 640 um with
+  0.061 pF in the final extraction (release 2.0: 166 um, 0.018 pF), and the pin's
+  capacitance in the slow Liberty view rises from 0.037 to 0.077 pF (integration notes,
+  Power recovery). The clock tree stage
+  alone on the two placed databases (``make clock-tree-trials``, placement estimates,
+  before the SRAM delay buffers and repair) gave these mean arrivals at the slow corner:
+
+  ============ ========== ================= =================
+  Release      As built   ``-max_skew 0.2`` ``-max_skew 0.1``
+  ============ ========== ================= =================
+  2.0          1.597 ns   1.561 ns          1.507 ns
+  2.1          1.611 ns   1.625 ns          1.551 ns
+  ============ ========== ================= =================
+
+  With a bound of 0.1 ns, release 2.0's root buffer came from 170 to 84 um of the pin
+  (Manhattan distance) and its mean arrival 0.090 ns earlier. Release 2.1's root buffer stayed 529 to 639 um from
+  the pin in every trial, so its place there comes from the release's tree settings and
+  placement, not from the missing bound, and was not traced further. A later derivative
+  would bound skew at 0.1 ns in its clock tree settings, check the root buffer's place and
+  the port net's length in the stage's report, and judge the tree at global route by the
+  SRAM leads, hold and the mean arrival against the chip's reference. None of this was
+  carried through routing, and the released layouts keep their trees.
+- Release 2.1 has 7.3% more routed wire and 9.3% more wire capacitance than release 2.0.
+  The energy unit's in-place ring adds 63.5 mm by design, but the ranking list (54.5 mm,
+  with unchanged RTL) and the scan enable tree (30 mm) grew by placement, for reasons not
+  traced (record: Release 2.1, Wire length).
 - Two spare clusters of releases 2.0 and 2.1 stand in the rows of the channel between the
   profile SRAMs, which are meant for the lower SRAM's read registers, hold buffers and tie
   cells, because their grid points fell inside the upper SRAM's halo. They take 24 small

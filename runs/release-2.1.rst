@@ -504,7 +504,8 @@ The commits after 8146c47 change only documents and records.
 It passed again on a clean clone of commit 38f7012, which holds the new sign-off
 schedule, in 14.7 minutes, with the bench, coverage and mutant run at 883 s and the other
 steps at 747 s one after another. That run ended before the second release build
-started.
+started. On commit 30d7d8c, after the records of that build, it passed in 14.5 minutes
+(871 s and 721 s).
 
 Not checked
 -----------

@@ -2,11 +2,12 @@ Herford-SRCH interface
 ======================
 
 The searcher ``srch`` takes one clock, ``clk_core``, and one reset, ``rst_n``. Every
-port is sampled or driven on the rising edge of ``clk_core``. This document gives what
-is seen at the ports, cycle for cycle, so that a testbench and a model can be written
-from it alone. Edges are counted as rising edges of ``clk_core``; "after edge t" means
-in the clock cycle that follows edge t. A transfer on a stream happens at an edge at
-which both TVALID and TREADY are high.
+port is sampled or driven on the rising edge of ``clk_core``. The clock may stop between
+any two edges while ``rst_n`` is high, and the block goes on at the next edge. This
+document gives what is seen at the ports, cycle for cycle, so that a testbench and a
+model can be written from it alone. Edges are counted as rising edges of ``clk_core``;
+"after edge t" means in the clock cycle that follows edge t. A transfer on a stream
+happens at an edge at which both TVALID and TREADY are high.
 
 Ports
 -----
@@ -103,10 +104,10 @@ Slot
   too. A wake whose capture is a mismatch still measures and reports every valid cell,
   but writes no profile entry and leaves every fresh flag as it was (see the profile
   filter below). After a slot that was cut short by the 5,120th sample, the parser
-  discards words up to and including the next TLAST once the wake's report has ended. A
-  slot that ends inside a snapshot word writes that word with zeros in its missing
-  samples. Words that this slot did not write keep older contents, and a cell whose
-  window reaches them measures those contents.
+  discards words up to and including the next TLAST once the wake's report has ended.
+  The discard sets no error flag. A slot that ends inside a snapshot word writes that
+  word with zeros in its missing samples. Words that this slot did not write keep older
+  contents, and a cell whose window reaches them measures those contents.
 
 Framing error
   A header of types 5 to 15 sets the error flag, and the parser discards words up to and
@@ -272,7 +273,9 @@ reset at edge r + 4: ``s_fe_tready`` is high after edge r + 4, and the first tra
 happen at edge r + 5. A reset in any phase ends the wake: the cell table returns to its
 reset values, the profile contents are no longer used (every slot is fresh), unsent
 records are dropped, the error flag clears, and the parser discards up to the next
-TLAST. Snapshot and profile SRAM contents are not cleared.
+TLAST. Snapshot and profile SRAM contents are not cleared. A slot cut by a reset has
+written every snapshot word completed by a transfer up to edge a + 1. Whether a word
+completed at edge a + 2 is written is free, and the other words keep older contents.
 
 Shared resources
 ----------------

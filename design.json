@@ -40,6 +40,9 @@
       "tb/srch_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "FROZEN_RELEASE": 1
+    },
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 20,

@@ -11,7 +11,12 @@ package srch_model;
   localparam int CELL_PERIOD = 1168;
   localparam int MEASURE_START = 48;
   localparam longint ENERGY_MAX = (64'd1 << 24) - 1;
+  // the frozen releases are checked with the constant they were built with
+`ifdef FROZEN_RELEASE
   localparam int ECIO_CONSTANT = 25;
+`else
+  localparam int ECIO_CONSTANT = 33;
+`endif
   localparam int ECIO_ZERO = -512;
   localparam int K_RESET = 4;
 

@@ -130,6 +130,7 @@ module srch_tb;
   int       transfers_in_reset = 0;
   longint   reset_edge = -1;
   longint   reset_release_edge = -1;
+  bit       reset_guarded = 1'b0;
   longint   restart_edge = -1;
   bit       checking = 1'b0;
   realtime  rise_time = -1.0;
@@ -201,6 +202,7 @@ module srch_tb;
         reset_active = 1'b1;
         resets++;
         reset_edge = model.edge_count + 1;
+        reset_guarded = !scan_mode && scan_change < 0;
         reset_transfers = fe_transfers;
         restart_due = 1'b1;
         if (reset_late) begin
@@ -265,6 +267,29 @@ module srch_tb;
     if (checking && !scan_mode && $realtime != rise_time)
       fail($sformatf("s_fe_tready or an m_dsp output changed at %0.3f ns, away from a rising edge",
                      $realtime));
+
+`ifndef FROZEN_RELEASE
+  // A port register that loads 1 at the edge where the clear starts is taken low again in the
+  // same time step, so the check is on the rise itself and not on the value at the falling edge.
+  always @(posedge s_fe_tready)
+    check_port_closed("s_fe_tready");
+
+  always @(posedge m_dsp_tvalid)
+    check_port_closed("m_dsp_tvalid");
+
+  // The model steps at the falling edge, so it already counts the rising edge in progress. A
+  // start state may raise a port before the model exists, and no reset is guarded then.
+  task automatic check_port_closed(string port);
+    if (!reset_guarded)
+      return;
+    if (model.edge_count >= reset_edge + 2
+        && (reset_release_edge < reset_edge || model.edge_count <= reset_release_edge + 3))
+      fail($sformatf("%s rose at edge %0d, in the reset sampled low from edge a = %0d (r = %s)",
+                     port, model.edge_count, reset_edge,
+                     reset_release_edge < reset_edge ? "not yet"
+                                                     : $sformatf("%0d", reset_release_edge)));
+  endtask
+`endif
 
   task automatic restart_front_end();
     transfers_in_reset = fe_transfers - reset_transfers;
@@ -418,8 +443,8 @@ module srch_tb;
     on_air.push_back(signal);
   endtask
 
-  // half-chip samples: a chip on even samples, the mean of two chips between them
-  task automatic synthesize(real noise);
+  // half-chip samples: a chip on even samples, the mean of two chips between them unless held
+  task automatic synthesize(real noise, bit held = 1'b0);
     real sum_i[SLOT_SAMPLES];
     real sum_q[SLOT_SAMPLES];
     for (int m = 0; m < SLOT_SAMPLES; m++) begin
@@ -441,7 +466,7 @@ module srch_tb;
         code_chip(on_air[c].code_number, chip, chip_i, chip_q);
         code_i = chip_i;
         code_q = chip_q;
-        if (u % 2 != 0) begin
+        if (u % 2 != 0 && !held) begin
           code_chip(on_air[c].code_number, (chip + 1) % FRAME_CHIPS, next_i, next_q);
           code_i = (code_i + next_i) / 2.0;
           code_q = (code_q + next_q) / 2.0;
@@ -1174,6 +1199,139 @@ module srch_tb;
     finish_wake();
   endtask
 
+  // round(8 log2(Ec / Io)) from the definition, with Io the mean power of the samples sent
+  function automatic int ecio_from_definition(real cell_power, longint slot_power);
+    real units;
+    units = 8.0 * $ln(cell_power / (real'(slot_power) / SLOT_SAMPLES)) / $ln(2.0);
+    return $rtoi(units < 0.0 ? units - 0.5 : units + 0.5);
+  endfunction
+
+  // Each record is read from the ports a quarter period after its edge, so that a wrong Ec/Io
+  // fails here before the checker compares the record with the model at the falling edge.
+  task automatic check_ecio(cell_t cells[$], real cell_power[SLOTS], longint slot_power,
+                            real share, string what);
+    int records;
+    bit last;
+    records = 0;
+    last = 1'b0;
+    while (!last) begin
+      @(posedge clk_core);
+      #(period_ns / 4.0);
+      if (m_dsp_tvalid === 1'b1 && m_dsp_tready) begin
+        logic [31:0] word;
+        int          slot;
+        int          ecio;
+        int          expected;
+        bit          listed;
+        word = m_dsp_tdata;
+        slot = int'(word[28:24]);
+        ecio = int'($signed(word[18:9]));
+        listed = 1'b0;
+        foreach (cells[n])
+          listed |= cells[n].slot == slot && cells[n].code_number == int'(word[8:0]);
+        if (!listed || word[31])
+          fail($sformatf("%s: record %s names none of the cells sent", what, record_text(word)));
+        expected = ecio_from_definition(cell_power[slot] * share, slot_power);
+        if (ecio < expected - 2 || ecio > expected + 2)
+          fail($sformatf("%s: Ec/Io of slot %0d reads %0d, expected %0d within 2 (record %s)", what,
+                         slot, ecio, expected, record_text(word)));
+        if (share == 1.0)
+          $display("%s: slot %0d code %0d reads ecio %0d, expected %0d", what, slot,
+                   word[8:0], ecio, expected);
+        records++;
+        last = m_dsp_tlast;
+      end
+    end
+    if (records != cells.size())
+      fail($sformatf("%s: %0d records, expected %0d", what, records, cells.size()));
+  endtask
+
+  // Three wakes of one clean slot with k = 0. The first two take k' = 1, so the profile holds half
+  // the energy, exactly 8 units down, and then three quarters, which is left to the model because
+  // L(x) can lose another unit on it. From the third wake the profile equals the energy.
+  task automatic ecio_case(cell_t cells[$], real amplitudes[$], int peak_offset, string what);
+    real    cell_power[SLOTS];
+    longint slot_power;
+
+    // a chip held over both of its samples has power 2 A^2 in each
+    foreach (cells[n]) begin
+      place(cells[n], peak_offset, amplitudes[n], 0.0);
+      cell_power[cells[n].slot] = 2.0 * amplitudes[n] * amplitudes[n];
+    end
+    synthesize(0.0, 1'b1);
+    slot_power = 0;
+    for (int m = 0; m < SLOT_SAMPLES; m++)
+      slot_power += longint'(slot_i[m]) * slot_i[m] + longint'(slot_q[m]) * slot_q[m];
+
+    configure(cells);
+    for (int w = 1; w <= 3; w++) begin
+      send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+      if (w != 2)
+        check_ecio(cells, cell_power, slot_power, w == 1 ? 0.5 : 1.0,
+                   $sformatf("%s, wake %0d", what, w));
+      finish_wake();
+    end
+
+    // a held chip gives the same sum at its two offsets, and a lone cell ties to the lower one
+    foreach (model.results[n])
+      if (model.results[n].offset != peak_offset
+          && (cells.size() == 1 || model.results[n].offset != peak_offset + 1))
+        fail($sformatf("%s: stimulus check, slot %0d peaks at offset %0d, expected %0d", what,
+                       model.results[n].slot, model.results[n].offset, peak_offset));
+  endtask
+
+  task automatic test_ecio_reset();
+    cell_t  cells[$];
+    cell_t  quiet[$];
+    longint due;
+
+    // code number 10 at chip offset 0, chip j in samples 56 + 2j and 57 + 2j: ecio 0 at offset 6
+    cells.push_back(make_cell(0, 10, 50, 0, 0));
+    cells[0].restart = 1'b1;
+    ecio_case(cells, '{90.0}, 6, "amplitude 90");
+
+    cells[0] = make_cell(9, 301, 200, 20000, 0);
+    ecio_case(cells, '{60.0}, 13, "amplitude 60");
+    cells[0] = make_cell(22, 77, 433, 37900, 0);
+    ecio_case(cells, '{20.0}, 2, "amplitude 20");
+
+    // equal cells that share the power, at -3 and -6 dB
+    cells.delete();
+    cells.push_back(make_cell(3, 120, 10, 1000, 0));
+    cells.push_back(make_cell(30, 450, 300, 30001, 0));
+    ecio_case(cells, '{60.0, 60.0}, 9, "two cells");
+    cells.delete();
+    cells.push_back(make_cell(1, 5, 0, 200, 0));
+    cells.push_back(make_cell(8, 260, 140, 9000, 0));
+    cells.push_back(make_cell(16, 388, 280, 18500, 0));
+    cells.push_back(make_cell(31, 511, 420, 38399, 0));
+    ecio_case(cells, '{30.0, 30.0, 30.0, 30.0}, 17, "four cells");
+
+    // one-edge reset with the front end idle in configure and s_fe_tready high
+    quiet.push_back(make_cell(12, 200, 60, 4000, 2));
+    wake(quiet, 8.0, 8.0, 6.0);
+    if (!model.fe_ready || fe_queue.size() > 0 || fe_presented)
+      fail("stimulus check: the front end is not idle with s_fe_tready high before the reset");
+    reset_block(1);
+    wake(quiet, 8.0, 8.0, 6.0);
+
+    // One-edge reset at a = the edge three before the first record would load. It is set just
+    // after a rising edge, so that the driver takes it at the next falling edge.
+    configure(quiet);
+    slot_for(quiet, 8.0, 8.0, 6.0);
+    send_slot(SLOT_SAMPLES, SLOT_SAMPLES - 1);
+    while (model.state != PARSE_BUSY)
+      @(negedge clk_core);
+    due = model.record_edge;
+    while (model.edge_count < due - 4)
+      @(posedge clk_core);
+    reset_block(1);
+    if (reset_edge != due - 3 || reset_release_edge != reset_edge + 1)
+      fail($sformatf("stimulus check: reset sampled low at edges %0d to %0d, record due at %0d",
+                     reset_edge, reset_release_edge - 1, due));
+    wake(quiet, 8.0, 8.0, 6.0);
+  endtask
+
   task automatic test_random();
     int wakes;
     bit interrupt;
@@ -1247,6 +1405,7 @@ module srch_tb;
       "sweep": test_sweep();
       "resync": test_resync();
       "profile": test_profile();
+      "ecio_reset": test_ecio_reset();
       default: fail({"unknown test ", test_name});
     endcase
 

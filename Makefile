@@ -193,6 +193,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 COMPACT_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact.toml
 LP_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp.toml
+FIX_SIGNOFF_CONFIG := signoff/$(DESIGN)_lp_fix.toml
 
 .PHONY: bench function ci signoff own-checks
 # the bench on the RTL, in the sign-off command's own Verilator runs
@@ -203,11 +204,11 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# the mutant run, on release 2.1's RTL, takes most of CI's time, so it runs in the background beside the other
-# steps, which follow one another. It takes THREADS (4) and a layout stage eight, so the two together stay within
-# twelve threads. Its output is kept in a log of its own and printed when both are done.
+# the mutant run, on the RTL of release 2.1 as delivered, takes most of CI's time, so it runs in the background
+# beside the other steps, which follow one another. It takes THREADS (4) and a layout stage eight, so the two
+# together stay within twelve threads. Its output is kept in a log of its own and printed when both are done.
 CI_DIR := build/ci
-CI_BACKGROUND := function-lp
+CI_BACKGROUND := function-lp-fix
 # release 2.0's chain on its placed layout moved out of CI into make signoff, to make room for release 2.1's, which
 # runs the same scripts and cases on nearly the same netlist
 COMPACT_PLACED_STEPS := compact-place compact-check-floorplan compact-check-floorplan-case compact-check-scan \
@@ -240,16 +241,17 @@ own-checks: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory check-stages check-fanout check-insertion check-scan check-reset check-gating $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(FLOW_DIR)/final.v
 
-# release 1.0's layout, the engineering change on it, the compact derivative and the power recovery each have a
-# configuration of their own, run with its own log. The runs go two at a time at six threads each, the longest first
-# (release 2.1's, then 1.0's). The checksums and the own checks follow one after another, and a sampler records the load
+# release 1.0's layout, the engineering change on it, the compact derivative, the power recovery and the engineering
+# change on it each have a configuration of their own, run with its own log. The runs go two at a time at six threads
+# each, the longest first (release 2.1's change, whose run also plants two faults in copies of the project, then the
+# power recovery layout and release 1.0). The checksums and the own checks follow one after another, and a sampler records the load
 # in build/signoff/load.tsv. A run's tools take more cores than its thread count at their peaks: one run at three
 # threads peaked at 5.0 cores and 8.8 GB, one at seven at 8.0 cores and 11.0 GB, and runs at six at up to 10.0 cores and
 # 10.7 GB, on a machine of 15 cores and 47 GB. Five runs side by side at three threads could ask for about 25 cores at
 # their peaks, and under that load the sign-off command's rtl check of release 1.1 once gave up its proof. Two runs at
 # six threads peaked at 13.5 cores over a minute and 20.9 GB (record: Release 2.1).
-SIGNOFF_RUNS := $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG) $(DESIGN):$(SIGNOFF_CONFIG) $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) \
-  $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG)
+SIGNOFF_RUNS := $(DESIGN)_lp-fix:$(FIX_SIGNOFF_CONFIG) $(DESIGN)_lp:$(LP_SIGNOFF_CONFIG) $(DESIGN):$(SIGNOFF_CONFIG) \
+  $(DESIGN)-eco:$(ECO_SIGNOFF_CONFIG) $(DESIGN)_compact:$(COMPACT_SIGNOFF_CONFIG)
 SIGNOFF_LANES := 2
 SIGNOFF_THREADS := 6
 SIGNOFF_TARGETS := $(foreach run,$(SIGNOFF_RUNS),signoff-run-$(firstword $(subst :, ,$(run))))
@@ -293,7 +295,7 @@ check-release-lp-case: lp
 	grep "is not release 2.1's layout" $(LP_DIR)/release_case/check.log
 	@echo "check-release-lp-case: the check refused the moved cell"
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact lp
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco compact lp lp-fix
 	mkdir -p build/signoff
 	python3 scripts/load_monitor.py record build/signoff/load.tsv 5 & monitor=$$!; \
 	  status=0; \
@@ -307,6 +309,7 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco c
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \
 	  $(MAKE) --no-print-directory own-checks-lp || status=1; \
+	  $(MAKE) --no-print-directory own-checks-lp-fix || status=1; \
 	  for step in $(COMPACT_PLACED_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	  kill $$monitor; wait $$monitor; python3 scripts/load_monitor.py summary build/signoff/load.tsv; \
 	  exit $$status
@@ -392,10 +395,13 @@ $(HANDOFF_DIR)/fanout_report.rpt: $(HANDOFF_DIR)/reports.sha256
 $(HANDOFF_DIR)/check.log: $(HANDOFF_DIR)/check.sha256
 	openroad -no_splash -exit -threads $(THREADS) flow/handoff_check.tcl > $@ || { grep "^handoff:" $@; tail -n 3 $@; exit 1; }
 
-# the views of the released layouts: release 2.1, the power recovery, by default, and releases 2.0, 1.1 and 1.0 on
-# request
-.PHONY: handoff handoff-2.0 handoff-1.1 handoff-1.0 handoff-views check-handoff-case
-handoff: lp
+# the views of the released layouts: release 2.1 as delivered, with its engineering change, by default, and
+# release 2.1's power recovery layout before the change and releases 2.0, 1.1 and 1.0 on request
+.PHONY: handoff handoff-2.1-base handoff-2.0 handoff-1.1 handoff-1.0 handoff-views check-handoff-case
+handoff: lp-fix
+	$(LP_MAKE) handoff-views FLOW_DIR=$(FIX_DIR) HANDOFF_DIR=$(FIX_DIR)/handoff $(addprefix -o ,$(FIX_OUTPUTS))
+
+handoff-2.1-base: lp
 	$(LP_MAKE) handoff-views FLOW_DIR=$(LP_ECO_DIR) HANDOFF_DIR=$(LP_DIR)/handoff $(addprefix -o ,$(LP_OUTPUTS))
 
 handoff-2.0: compact
@@ -439,4 +445,5 @@ check-handoff-case: $(HANDOFF_DIR)/check.log
 include eco/eco.mk
 include compact/compact.mk
 include lp/lp.mk
+include eco/fix.mk
 include scripts/power.mk

@@ -55,3 +55,17 @@ srch_lp,setup_slack_ns,0.698066
 srch_lp,synth_cells,33872
 srch_lp,timed_endpoints,29205
 srch_lp,wire_length_um,2.10387e+06
+srch_lp-fix,bench_cell_cycles,1169
+srch_lp-fix,cell_area_um2,746314
+srch_lp-fix,core_area_um2,1.86534e+06
+srch_lp-fix,die_area_um2,1.92622e+06
+srch_lp-fix,excepted_endpoints,3190
+srch_lp-fix,exceptions,8
+srch_lp-fix,hold_slack_ns,0.088657
+srch_lp-fix,max_delays_ns,58.138
+srch_lp-fix,period_ns,8.138
+srch_lp-fix,power_mw,31.7375
+srch_lp-fix,setup_slack_ns,0.698066
+srch_lp-fix,synth_cells,33884
+srch_lp-fix,timed_endpoints,29205
+srch_lp-fix,wire_length_um,2.10432e+06

@@ -137,9 +137,10 @@ wrong result in a reachable case; low is a gap in the documents.
      - Ec/Io's scale constant was undefined; without it a model and the RTL can differ by
        a constant and both look right.
      - low
-     - ecio = L(peak) - L(S) + 25, with 25 = round(8 log2(5,120 / 576)) derived in the
-       interface document; the result lies from -194 to 210, so no clamp is needed.
-     - every bench run compares ecio bit for bit
+     - ecio = L(peak) - L(S) + 33, with 33 = round(8 log2(5,120 / 288)) derived in the
+       interface document; the result lies from -186 to 218, so no clamp is needed.
+     - every bench run compares ecio bit for bit with the model, and run ``ecio_reset``
+       compares the Ec/Io of clean CPICHs with its definition
    * - 15
      - The review found 24-bit saturation reachable from the eighth full-scale symbol. It
        is not: a chip adds at most 256 to the magnitude of the complex sum, so a symbol

@@ -3,7 +3,9 @@ Herford-SRCH integration notes
 
 ``srch`` is delivered as a hard block for a flat placement in the chip. Four releases
 build from one checkout. Release 2.1, ``srch_lp``, is release 2.0 with less power, in
-release 2.0's outline with its pins, macros and clock arrival. Release 2.0, commit
+release 2.0's outline with its pins, macros and clock arrival, and it is delivered with
+an engineering change, ``srch_lp-fix``, that corrects its Ec/Io scale and its ports
+after a one-edge reset. Release 2.0, commit
 cc52bc1, is the compact derivative ``srch_compact``: release 1.1's design laid out afresh
 in a die of 1,692.96 x 1,137.78 um. Release 1.1 (commit 455a146) is an engineering change
 on release 1.0 (commit e7c1431): three more registers behind clock gates and 33 clusters of
@@ -16,8 +18,10 @@ macros, views and figures.
 Views
 -----
 
-``make handoff`` builds release 2.1's views from its final layout into ``build/lp/handoff/``,
-``make handoff-2.0`` release 2.0's into ``build/compact/handoff/``, ``make handoff-1.1`` builds release 1.1's from the change's final
+``make handoff`` builds release 2.1's views from the final layout of its engineering change
+into ``build/lp/fix/handoff/``, ``make handoff-2.1-base`` those of its power recovery layout
+before the change into ``build/lp/handoff/``, ``make handoff-2.0`` release 2.0's into
+``build/compact/handoff/``, ``make handoff-1.1`` builds release 1.1's from the change's final
 layout into ``build/eco/handoff/``, and ``make handoff-1.0`` builds release 1.0's from its
 final layout into ``build/handoff/``. The four sets have the same files. Corner names are those of the kit's
 libraries, and a dash means that the view holds for every corner or mode.
@@ -326,14 +330,31 @@ slow Liberty view gives the pin 0.077 pF against release 2.0's 0.037 pF. The chi
 driver must be sized for it, and the chip's tree balanced with that load. The arrival
 figures above are measured from the pin and do not include the driver's delay.
 
+Engineering change of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is delivered with an engineering change on its power recovery layout, which
+adds 13 gates and moves, resizes or removes no cell. Its pins, abstract outline, clock
+tree, port timing and power are those of the power recovery layout, so a chip built for
+it takes the changed block as it stands. Two behaviours change at the ports:
+
+- Every Ec/Io record reads 8 units (3 dB) higher than releases 1.0 to 2.0 and the power
+  recovery layout give for the same signal, and now meets its definition: a lone clean
+  CPICH reads 0. Reselection thresholds of the DSP that were set against an earlier
+  release's readings must move by 8.
+- After ``rst_n`` is sampled low at one edge only, both ports stay low from two edges
+  after that edge until the logic leaves reset, as after a longer reset. The earlier
+  releases reopen both port registers for the time that the internal clear takes to
+  reach them, so a front end or DSP could make a transfer that the block then drops.
+
 Views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes the same files as for release 1.1 (see Views above) from release
-2.1's final layout, the output of its ECO stage, into ``build/lp/handoff/``, with the same
+``make handoff`` writes the same files as for release 1.1 (see Views above) from the final
+layout of release 2.1's engineering change into ``build/lp/fix/handoff/``, with the same
 corners, modes, extraction rules and read-back checks. The release record gives the
-views' checksums. The sessions that wrote release 2.1's views in its release build report
-these worst slacks:
+views' checksums. The sessions that wrote the views report these worst slacks, equal to
+those of the power recovery layout's views but for 1 ps of shift setup at the fast corner:
 
 ======= ======= ========== =========
 Mode    Corner  Setup (ns) Hold (ns)
@@ -343,7 +364,7 @@ func    typical +2.127     +0.154
 func    fast    +2.695     +0.076
 shift   slow    +32.637    +0.277
 shift   typical +35.503    +0.154
-shift   fast    +37.126    +0.076
+shift   fast    +37.125    +0.076
 ======= ======= ========== =========
 
 The views' hold at the fast corner is 0.013 ns below sign-off's +0.089 ns, since the

@@ -197,11 +197,16 @@ Io. S is the sum of I^2 + Q^2 over every sample written by this wake's slot pack
 
 Ec/Io. For x > 0 let L(x) = 8p + T[f], where p is the position of the leading one of
 x, f the four bits below it (filled with zeros below bit 0), and T the table below,
-T[f] = round(8 log2(1 + f/16)). Then ecio = L(peak) - L(S) + 25, and ecio = -512 when
-the peak or S is 0. The constant 25 is round(8 log2(5,120 / 576)): a CPICH of chip
-energy Ec gives a coherent sum of 512 sqrt(Ec), so E = 9 x 2^18 / 2^12 x Ec = 576 Ec,
-while S / 5,120 is the mean power per sample, Io. Since the peak is at most 9 x 2^20 and
-S at most 5,120 x 2^15, the result always lies from -194 to 210, or is -512.
+T[f] = round(8 log2(1 + f/16)). Then ecio = L(peak) - L(S) + 33, and ecio = -512 when
+the peak or S is 0. The constant 33 is round(8 log2(5,120 / 288)). The correlator takes
+one sample per chip and multiplies it by a code chip of magnitude sqrt(2), so a CPICH
+whose samples have power Ec gives a coherent sum of 256 sqrt(2 Ec), and
+E = 9 x 2^17 / 2^12 x Ec = 288 Ec, while S / 5,120 is the mean power per sample, Io. A
+lone CPICH with no noise, Ec/Io = 1, therefore reads 0 within the quantization of the
+two L values (about 2). Since the peak is at most 9 x 2^20 and S at most 5,120 x 2^15,
+the result always lies from -186 to 218, or is -512. Releases 1.0, 1.1 and 2.0, and
+release 2.1's power recovery layout before its engineering change, add 25 in place of
+33, so every Ec/Io that they report is 8 (3 dB) low.
 
 === === === === === === === === === === === === === === === === ===
 f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
@@ -261,6 +266,13 @@ last transfer on either stream                          a + 2
 ``s_fe_tready`` and ``m_dsp_tvalid`` low                after edge a + 2
 every other register at its reset value                 after edge a + 3
 ======================================================= ===================
+
+Neither port register loads 1 at any edge from a + 2 up to r + 3 (r as below), also
+when ``rst_n`` is sampled low at one edge only, so both ports stay low until
+``s_fe_tready`` rises after edge r + 4. Releases 1.0, 1.1 and 2.0, and release 2.1's
+power recovery layout before its engineering change, break this after a low sample at
+one edge only: both port registers load 1 at edge a + 3, where ``s_fe_tready`` would be
+high or a record waits, and fall again only when the internal clear reaches them.
 
 At edge a + 3 the logic takes one more step with both ports closed, and that step is
 lost in the reset. ``m_dsp_tdata`` and ``m_dsp_tlast`` carry no meaning while

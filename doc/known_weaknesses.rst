@@ -110,6 +110,19 @@ Design and layout
 Function and verification
 -------------------------
 
+- Releases 1.0, 1.1 and 2.0, and release 2.1's power recovery layout, keep two faults
+  that release 2.1's engineering change mends: every Ec/Io reads 8 units (3 dB) low, and
+  after a low sample of ``rst_n`` at one edge only both port registers load 1 at edge
+  a + 3 and fall only when the clear reaches them (interface document, Ec/Io and Reset).
+  Their configurations run the bench as it stood at their release (define
+  ``FROZEN_RELEASE``: the model's constant 25, no port check, no run ``ecio_reset``), so
+  ``make signoff`` judges their rebuilt layouts as they were signed off. Both checks fail
+  on their RTL (record: Release 2.1, engineering change).
+- Release 2.1's change adds 8 to the old Ec/Io sum at the entry register's inputs. Its
+  gates rely on the sum's range, from -199 to 217 for every register value, to tell the
+  zero code apart. Equivalence with the changed RTL proves it, but a later change of the
+  Ec/Io logic must be laid out from the RTL, not patched on top of this change.
+
 - Two branches of releases 1.1 to 2.1's RTL cannot be reached: the implicit hold of
   ``named_q`` and of ``valid_q``, since their gated clocks tick only under the enables
   that the hold excludes.

@@ -306,7 +306,10 @@ pin that leads the flops' mean by more than 0.45 ns gets delay buffers in front 
 ``rst_n`` is sampled by the two-flop synchronizer in ``srch_reset_sync`` for its
 assertion and its release. The synchronizer's output closes the ports first, by the D
 inputs of ``s_fe_tready`` and ``m_dsp_tvalid``, and two further flops assert the
-asynchronous clear of every other register one edge later. An asynchronous clear that
+asynchronous clear of every other register one edge later. The ports open again only
+when stages 2, 3 and 4 are all high, once the clear has been released. After a low sample
+at one edge only, stage 2 is high again at the edge where the clear begins, and a port
+register that loaded 1 there would fall only when the clear reached it. An asynchronous clear that
 reached the port registers directly could arrive before a clock edge at some of them
 and after it at others, so that the DSP would take a half-cleared record, or the front
 end a word while the parser was already cleared. Clock-to-output timing of the port
@@ -721,3 +724,36 @@ P(MEN) x P(REN) in place of P(MEN): on a trial layout (run record "Power recover
 trials") the snapshot SRAMs then read 2.78 mW where their reads draw 7.37 mW. The change would make
 the power figure understate the design by about 4.9 mW, so it was not made. No SRAM
 clock is gated (the review's finding on SRAM clock gating).
+
+Engineering change of release 2.1
+---------------------------------
+
+Release 2.1 is delivered as its power recovery layout with one engineering change,
+``srch_lp-fix``, that mends two faults which releases 1.0, 1.1 and 2.0 share:
+
+- Ec/Io was 8 units (3 dB) low: ``srch_ecio`` added 25 where the definition gives 33
+  (interface document, Ec/Io).
+- After a low sample of ``rst_n`` at one edge only, both port registers loaded 1 at the
+  edge where the clear begins, because the ports opened on stage 2 of the synchronizer
+  alone (Clocking, reset and test above).
+
+The change is made on the power recovery layout's routed database, whose final DEF make
+checks against its checksum first. The patch ``eco/fix.patch`` changes the constant and
+the port enable in a copy of release 2.1's RTL (``build/lp/fix/rtl``), which is
+synthesized again for sign-off's equivalence check, and ``eco/fix.tcl`` changes the
+database:
+
+- The D inputs of ``entry_ecio_q[9:3]`` take the old sum plus 8. For every value of the
+  peak and slot power registers the old sum lies from -199 to 217, so its bits 9 and 8
+  are equal except in the zero code, -512, which must pass unchanged. Bit 3 is inverted
+  except in the zero code, bits 4 to 7 take the carry from bit 3 upwards, and bits 9 and
+  8 are cleared where bits 7 to 3 carry out, so the two latest bits pass one AND gate.
+  This takes 12 gates.
+- One sg13g2_and3_1 ANDs stages 2, 3 and 4, and every load of stage 2 other than a
+  register (one NOR gate, which feeds both port registers' enable logic) moves to it.
+- Every cell of the power recovery layout keeps its place and size. The new cells alone
+  are legalized, the nets whose pins changed are routed again, and the stage then runs
+  the same extraction and repair as the release's ECO stage.
+
+Equivalence of the changed netlist with the changed RTL is proved by sign-off and by the
+project's own check. The layout, timing and power figures are in the release 2.1 record.

@@ -227,3 +227,22 @@ CI (``.ci/run`` on a clean clone with an empty home) passed on commit 207b59e in
 minutes, with the bench on the patched RTL in the change's configuration, and on the
 release commit 455a146 in 22 minutes, beside the extra-rules run above. The commits after
 the release commit change only the records and the documents.
+
+Faults found after the release
+------------------------------
+
+Two faults that every release up to release 2.1's power recovery layout shares were
+found after release 2.1, and release 2.1's engineering change mends them (record:
+Release 2.1, engineering change). This release keeps both, and its layout and checksum
+stay as released:
+
+- Every Ec/Io that it reports is 8 units (3 dB) below the definition, because
+  ``srch_ecio`` adds 25 where the definition gives 33 (interface document, Ec/Io).
+- After a low sample of ``rst_n`` at one edge only, both port registers load 1 at edge
+  a + 3, where ``s_fe_tready`` would be high or a record waits, and fall only when the
+  clear reaches them (interface document, Reset).
+
+Its sign-off configuration runs the bench as it stood at the release: with the bench's
+define ``FROZEN_RELEASE`` the model adds 25, and the port check and run ``ecio_reset``
+are left out. Both checks fail on this release's RTL, whose two files are those of release
+2.1's power recovery layout, on which the failures are recorded.

@@ -12,6 +12,12 @@ for byte. Its ``make signoff`` did not give four SIGNOFF PASS verdicts, so the s
 schedule was fixed and a second release build, of commit 38f7012, followed (Second
 release build).
 
+This record is of release 2.1's power recovery layout, whose final DEF below stays as
+released. Two faults that it shares with every earlier release, an Ec/Io 8 units (3 dB)
+low and both ports reopened by a one-edge reset, were found later, and release 2.1 is
+delivered with an engineering change on this layout that mends them (record: Release
+2.1, engineering change).
+
 ============ ====================================================================
 Release      Final DEF, sha256
 ============ ====================================================================

@@ -55,6 +55,7 @@ release 2.1, clean export   b738d54 sign-off     0.00      0.00   0.089  0      
 load, ``srch_lp`` at 3      b738d54 sign-off     0.00      0.00   0.089  0         0        73%   746,165
 load, ``srch-eco`` at 7     17f1527 sign-off     0.00      0.00   0.073  0         0        62%   750,637
 release 2.1, second build   38f7012 sign-off     0.00      0.00   0.089  0         0        73%   746,165
+2.1 change with record      a4f46c4 sign-off     0.00      0.00   0.089  0         0        73%   746,314
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -79,6 +80,7 @@ Records:
 - Power analysis of release 2.0
 - Power recovery trials
 - Release 2.1
+- Release 2.1, engineering change
 
 The RTL was frozen after the first whole sign-off run, at the RTL of commit 96a6a7f. It
 was revised once, at commit 1d7bbba, for the cases of the second design review, and the
@@ -110,5 +112,7 @@ option on the working tree of ffce133, which wrote its rows in ``signoff.csv``, 
 release build from an export of b738d54. The two load rows are whole sign-off runs on the
 build of b738d54, side by side with the sampler running, which measured what a run asks of
 the machine at three and seven threads; the second used the configuration of 17f1527, with
-``patience = 2``. The last row is ``srch_lp`` in the second release build, from an export
-of 38f7012, in which all four configurations passed (record: Release 2.1).
+``patience = 2``. The next row is ``srch_lp`` in the second release build, from an export
+of 38f7012, in which all four configurations passed (record: Release 2.1). The last row
+is the first whole run of release 2.1's engineering change, ``srch_lp-fix``, with the
+record option on the build of a4f46c4 (record: Release 2.1, engineering change).

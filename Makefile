@@ -271,6 +271,8 @@ RELEASE_1_0_SHA256 := 5589bf66a1cb2697a0142056b108dc9a72e04bd505a981ac7b663e3463
 RELEASE_1_1_SHA256 := 1318985f7d26d6b2065166f25af0c851027b9f60dfc0cd7118bec2d146935ca2
 RELEASE_2_0_SHA256 := 65b68ae335fe29b3e87b7267de8e21679b9970046348de8bfd8381ed228d0a05
 RELEASE_2_1_SHA256 := 65f78dbcd11c1a0c23fc1d5c19f4fee2acf620cc777ccf0f88f11a2fe455943b
+# release 2.1 as delivered, with its engineering change
+RELEASE_2_1_ECO_SHA256 := cde2f53109d194acc9000f2968653a3671665ccd0cde5acd37eb0b08c035afac
 
 # with the words DEF SHA256 RELEASE
 release_check = { test "$$(sha256sum < $(1) | cut -d ' ' -f 1)" = $(2) \
@@ -305,6 +307,7 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png eco c
 	  $(call release_check,$(ECO_DIR)/final.def,$(RELEASE_1_1_SHA256),1.1) || status=1; \
 	  $(call release_check,$(COMPACT_ECO_DIR)/final.def,$(RELEASE_2_0_SHA256),2.0) || status=1; \
 	  $(call release_check,$(LP_ECO_DIR)/final.def,$(RELEASE_2_1_SHA256),2.1) || status=1; \
+	  $(call release_check,$(FIX_DIR)/final.def,$(RELEASE_2_1_ECO_SHA256),2.1 ECO) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks-compact || status=1; \

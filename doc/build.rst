@@ -104,8 +104,8 @@ to 10 cores for a few seconds and up to 10.7 GB, and the two runs together peake
 cores over a minute and 20.9 GB, on a machine of 15 cores and 47 GB (record: Release 2.1).
 Every configuration sets ``patience = 2``, which doubles the time-out of every tool that
 the sign-off command starts. When the
-runs have ended, the target checks the final DEFs of all four releases against their
-released checksums, runs the own checks and equivalence on the five final layouts one
+runs have ended, the target checks the final DEFs of all four releases and of release
+2.1's change against their released checksums, runs the own checks and equivalence on the five final layouts one
 after another, and ends with release 2.0's checks and cases on its placed layout. A
 sampler records the load of each run in ``build/signoff/load.tsv`` and prints its summary
 at the end. The target fails when any of these fails. It took 77 minutes in

@@ -334,9 +334,9 @@ Engineering change of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 is delivered with an engineering change on its power recovery layout, which
-adds 13 gates and moves, resizes or removes no cell. Its pins, abstract outline, clock
-tree, port timing and power are those of the power recovery layout, so a chip built for
-it takes the changed block as it stands. Two behaviours change at the ports:
+adds 13 gates and moves, resizes or removes no cell. Its LEF is byte for byte the power
+recovery layout's, and its clock tree, port timing and power are those of that layout, so
+a chip built for it takes the changed block as it stands. Two behaviours change at the ports:
 
 - Every Ec/Io record reads 8 units (3 dB) higher than releases 1.0 to 2.0 and the power
   recovery layout give for the same signal, and now meets its definition: a lone clean

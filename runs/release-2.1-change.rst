@@ -150,3 +150,91 @@ The stage report (spread 0.876 ns), the broadcast fanout report (no register abo
 sink pins), the insertion delay check at three corners, the scan order and shift
 simulation, the reset simulation and the clock gating check (98.35% of 6,319 flops) give
 the power recovery layout's figures.
+
+Release build
+-------------
+
+The release build ran ``make signoff`` on a clean export of commit ae96c7c (``git
+archive``), without git history, with an empty build folder that was a link to a scratch
+folder and an empty home. It rebuilt every release and the change, and every figure in
+the tables above recurs in it.
+
+=============================================================================== ======== ======================================
+Command                                                                         Time     Result
+=============================================================================== ======== ======================================
+``make signoff``                                                                71.5 min exit 0, five SIGNOFF PASS
+``signoff run signoff/srch_lp_fix.toml -j 6 --release``                         31.8 min exit 0, SIGNOFF PASS, 32 checks
+strict antenna deck on the change's GDS (one core)                              13.1 min 0 markers
+=============================================================================== ======== ======================================
+
+``make signoff`` built every release in 3.3 minutes, ran the five configurations in 58.3
+minutes and the checksums, own checks and equivalence in 10.2 minutes:
+
+============== ======== ================================
+Configuration  Time     Verdict
+============== ======== ================================
+srch_lp-fix    26.8 min SIGNOFF PASS, 32 checks
+srch_lp        20.2 min SIGNOFF PASS, 30 checks
+srch           19.5 min SIGNOFF PASS, 30 checks
+srch-eco       18.9 min SIGNOFF PASS, 31 checks
+srch_compact   18.5 min SIGNOFF PASS, 30 checks
+============== ======== ================================
+
+The five final DEFs matched their checksums: releases 1.0 (5589bf66…4eae), 1.1
+(1318985f…35ca2), 2.0 (65b68ae3…0a05) and 2.1 (65f78dbc…943b), and the change
+(cde2f531…afac), which equals the working build's. The own checks and both equivalence
+steps passed on the five final layouts, and release 2.0's placed-layout checks and cases
+passed. The sampler gave a peak of 11.6 cores over a minute, 13.7 in one 5 s sample, and
+16.7 GB.
+
+The release run started after ``make signoff`` and passed the release bars with nothing
+open. The kit's extra DRC rules ran beside it on the change's GDS of the same build
+(sha256 1d65c1e8…301f), with a scratch configuration that differs from
+``signoff/srch_lp_fix.toml`` only in its name and ``extra_rules = true``, at two threads
+with ``--only drc``; it had not ended when this record was written. The strict antenna
+deck of the sign-off command's closing notes ran beside them too.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote the views of the change in the release build in 1.7 minutes, and
+every read-back check passed. ``srch.lef`` is byte for byte the one that ``make
+handoff-2.1-base`` wrote from the power recovery layout in the same build, and the views'
+worst slacks are those in the integration notes.
+
+================================== ================================================================
+File                               sha256
+================================== ================================================================
+``srch.gds``                       1d65c1e8fbbbc4c4bb6f7c58066290c84c1bf45022c67a157ee32652c7f4301f
+``srch.lef``                       0d8533d22efd9b323f25c60653b35f618176e3526a81f47b22c68b62df89dabb
+``srch.v``                         d4a47d18df0712948e9cb08432d3432aa9077b3605ae4cb0a553c8cac6a34694
+``srch_fill.v``                    0f339e0291f9d9961b0a47b9fdbe254456fab953add6457feefb440ec07737b6
+``srch_func.sdc``                  58bb3e306109e5c3f7cf95f968bb4c62fac0d8ce2e89ab3e53f1a4d370c48ef6
+``srch_shift.sdc``                 67e585ccbd98cc0173dad66e79762b41860efbde14f339bc3b30458929648118
+``srch_slow_1p08V_125C.spef``      f028237109a9632deb9fa01e2a1502436a4116b41b0b1e3828a80eeeee76fc01
+``srch_typ_1p20V_25C.spef``        294a8fb04705380cf4e499f1ce3dfc134b2ee1ca7ad995db4a5a4e7adc497a80
+``srch_fast_1p32V_m40C.spef``      850fa3dfb33f01e04904a0c76ffc498f88fecdb74c6657e94e79e454cec4d21d
+``srch_func_slow_1p08V_125C.lib``  d7f4bc368ee73b01ade8d000c185e909dc4411506afb7de137ba10d3e62a8d9f
+``srch_func_typ_1p20V_25C.lib``    ccc44eb0b5a2dca4fcbdd4ceb3cdef6f9d4ca5c0da476b896cf1e756b83961ed
+``srch_func_fast_1p32V_m40C.lib``  da912a4ae845a030e62cc529f1be645cd3a9bfb74ff0c0f10c155117bfa321cc
+``srch_shift_slow_1p08V_125C.lib`` 4d34fe1e42248cf2f74b9c515937a566bef1c26cde84ab982882267330446b96
+``srch_shift_typ_1p20V_25C.lib``   997cdb92fcee2fdd6f384fb6575f618490975d4deb7a42d62410ef97fbf32e22
+``srch_shift_fast_1p32V_m40C.lib`` a75a460486ef16d22568eebc2518720d27a183870cc71a76810d97497ccb5a01
+================================== ================================================================
+
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit 8faf9c2 with an empty home in 11.1 minutes:
+the background run of bench, coverage and mutants on the changed RTL (``function-lp-fix``)
+took 667 s, and the other steps ran beside it.
+
+Not checked
+-----------
+
+- The faults were shown with zero-delay simulations at the ports. No gate-level run with
+  a delayed clear was made, on the earlier netlists or on the changed one.
+- The three interface statements on the over-long slot's discard, the snapshot words of a
+  slot cut by a reset and a stopped clock describe the RTL's behaviour and were not
+  simulated here.
+- Density was not checked, as on every release.

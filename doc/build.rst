@@ -157,6 +157,6 @@ runs (the bench on releases 1.0 and 2.0's RTL, the simulations of the netlists, 
 coverage and mutants of the three earlier releases' RTL among them), the own checks and
 equivalence on the final layouts, release 2.0's placed-layout checks and their cases, and
 the stage, fanout, reset and clock gating checks on release 2.1's placed layout, which
-``make signoff`` runs on its final layout. The cases of release 1.1's change and of the
-hand-off check (``make check-eco-case``, ``make check-handoff-case``) run only from their
-own targets. The run times of CI are in the release records.
+``make signoff`` runs on its final layout. The cases of release 1.1's change, of release 2.1's change
+and of the hand-off check (``make check-eco-case``, ``make check-fix-case``, ``make
+check-handoff-case``) run only from their own targets. The run times of CI are in the release records.

@@ -75,7 +75,7 @@ proc legalize {} {
     }
   }
   if {$moved} {
-    error "eco: legalization moved or resized $moved cells of release 1.0"
+    error "eco: legalization moved or resized $moved cells of the layout it started from"
   }
   check_placement
 }

@@ -146,7 +146,7 @@ check-eco-case: $(FLOW_DIR)/final.def $(ECO_DIR)/cones.tcl
 	! CHECK_CASE=tests/cases/eco_short_spare_reach.tcl $(ECO_CASE_RUN) > $(ECO_CASE_DIR)/reach.log 2>&1
 	grep "farther than 100 um from a spare cluster" $(ECO_CASE_DIR)/reach.log
 	! CHECK_CASE=tests/cases/eco_moved_cell.tcl $(ECO_CASE_RUN) > $(ECO_CASE_DIR)/moved.log 2>&1
-	grep "legalization moved or resized 1 cells of release 1.0" $(ECO_CASE_DIR)/moved.log
+	grep "legalization moved or resized 1 cells of the layout it started from" $(ECO_CASE_DIR)/moved.log
 	@echo "check-eco-case: the change refused the other base, the late flops, the short reach and the moved cell"
 
 endif

@@ -131,3 +131,19 @@ own-checks-lp-fix: lp-fix
 	$(FIX_SUBMAKE) check-spare-case $(FIX_CHECKS)
 	$(FIX_SUBMAKE) equivalence $(FIX_CHECKS) RTL="$(FIX_RTL)" SYNTH_DIR=$(FIX_SYNTH_DIR) \
 	  EQUIV_DIR=$(abspath $(realpath build))/lp_fix_equivalence EQUIV_NETLIST=$(FIX_DIR)/final.v
+
+# cases for the change's own stops: a cell of the power recovery layout moved by one site, and a buffer between
+# stage 2 of the reset synchronizer and the port enable's gate
+FIX_CASE_DIR = $(FIX_DIR)/case
+.PHONY: check-fix-case
+check-fix-case: lp-fix
+	rm -rf $(FIX_CASE_DIR)
+	mkdir -p $(FIX_CASE_DIR)
+	cp $(FIX_DIR)/0_base.odb $(FIX_CASE_DIR)/
+	! CHECK_CASE=tests/cases/eco_moved_cell.tcl $(FIX_RUN) ECO_DIR=$(FIX_CASE_DIR) $(PNR) eco/fix.tcl \
+	  > $(FIX_CASE_DIR)/moved.log 2>&1
+	grep "legalization moved or resized 1 cells of the layout it started from" $(FIX_CASE_DIR)/moved.log
+	! CHECK_CASE=tests/cases/fix_buffered_enable.tcl $(FIX_RUN) ECO_DIR=$(FIX_CASE_DIR) $(PNR) eco/fix.tcl \
+	  > $(FIX_CASE_DIR)/buffered.log 2>&1
+	grep "stage 2 of the reset synchronizer drives case_enable_buffer, a repeater" $(FIX_CASE_DIR)/buffered.log
+	@echo "check-fix-case: the change refused the moved cell and the buffered enable"

@@ -222,6 +222,14 @@ File                               sha256
 ``srch_shift_fast_1p32V_m40C.lib`` a75a460486ef16d22568eebc2518720d27a183870cc71a76810d97497ccb5a01
 ================================== ================================================================
 
+Commits after the release build change the documents, add the change's final DEF to the
+checksums that ``make signoff`` checks (8faf9c2), and reword the ECO stages' legalization
+stop and add the change's cases (c2f8b9e). On the working tree of c2f8b9e the stages of
+releases 1.1, 2.0 and 2.1 and of the change ran again and gave the released final DEFs
+byte for byte, ``make check-fix-case`` refused a moved cell and a buffered port enable,
+and ``make check-eco-case`` passed. No ``make signoff`` ran on a clean export of these
+commits.
+
 Continuous integration
 ----------------------
 

@@ -343,9 +343,7 @@ a chip built for it takes the changed block as it stands. Two behaviours change 
   CPICH reads 0. Reselection thresholds of the DSP that were set against an earlier
   release's readings must move by 8.
 - After ``rst_n`` is sampled low at one edge only, both ports stay low from two edges
-  after that edge until the logic leaves reset, as after a longer reset. The earlier
-  releases reopen both port registers for the time that the internal clear takes to
-  reach them, so a front end or DSP could make a transfer that the block then drops.
+  after that edge until the logic leaves reset, as after a longer reset.
 
 Views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~

@@ -204,9 +204,8 @@ whose samples have power Ec gives a coherent sum of 256 sqrt(2 Ec), and
 E = 9 x 2^17 / 2^12 x Ec = 288 Ec, while S / 5,120 is the mean power per sample, Io. A
 lone CPICH with no noise, Ec/Io = 1, therefore reads 0 within the quantization of the
 two L values (about 2). Since the peak is at most 9 x 2^20 and S at most 5,120 x 2^15,
-the result always lies from -186 to 218, or is -512. Releases 1.0, 1.1 and 2.0, and
-release 2.1's power recovery layout before its engineering change, add 25 in place of
-33, so every Ec/Io that they report is 8 (3 dB) low.
+the result always lies from -186 to 218, or is -512. Releases 1.0, 1.1 and 2.0 and
+release 2.1's power recovery layout add 25 in place of 33 (Herford-SRCH open points).
 
 === === === === === === === === === === === === === === === === ===
 f   0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15
@@ -269,10 +268,9 @@ every other register at its reset value                 after edge a + 3
 
 Neither port register loads 1 at any edge from a + 2 up to r + 3 (r as below), also
 when ``rst_n`` is sampled low at one edge only, so both ports stay low until
-``s_fe_tready`` rises after edge r + 4. Releases 1.0, 1.1 and 2.0, and release 2.1's
-power recovery layout before its engineering change, break this after a low sample at
-one edge only: both port registers load 1 at edge a + 3, where ``s_fe_tready`` would be
-high or a record waits, and fall again only when the internal clear reaches them.
+``s_fe_tready`` rises after edge r + 4. Releases 1.0, 1.1 and 2.0 and release 2.1's
+power recovery layout break this after a low sample at one edge only (Herford-SRCH open
+points).
 
 At edge a + 3 the logic takes one more step with both ports closed, and that step is
 lost in the reset. ``m_dsp_tdata`` and ``m_dsp_tlast`` carry no meaning while

@@ -729,13 +729,9 @@ Engineering change of release 2.1
 ---------------------------------
 
 Release 2.1 is delivered as its power recovery layout with one engineering change,
-``srch_lp-fix``, that mends two faults which releases 1.0, 1.1 and 2.0 share:
-
-- Ec/Io was 8 units (3 dB) low: ``srch_ecio`` added 25 where the definition gives 33
-  (interface document, Ec/Io).
-- After a low sample of ``rst_n`` at one edge only, both port registers loaded 1 at the
-  edge where the clear begins, because the ports opened on stage 2 of the synchronizer
-  alone (Clocking, reset and test above).
+``srch_lp-fix``. It gives ``srch_ecio`` the Ec/Io constant 33 of the interface document
+(Ec/Io) in place of 25, and opens the ports only when stages 2, 3 and 4 of the reset
+synchronizer are high (Clocking, reset and test above) in place of stage 2 alone.
 
 The change is made on the power recovery layout's routed database, whose final DEF make
 checks against its checksum first. The patch ``eco/fix.patch`` changes the constant and

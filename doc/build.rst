@@ -99,17 +99,17 @@ from their patched RTL's synthesis and release 2.1's change from release 2.1, in
 five minutes. It then runs the five configurations two at a time, each at six threads and
 with its log in ``build/signoff/``: ``srch_lp-fix`` and ``srch_lp`` first, since they take
 longest, then ``srch``, ``srch-eco`` and ``srch_compact`` as each of the two frees its
-place. At six threads a run's tools took up
-to 10 cores for a few seconds and up to 10.7 GB, and the two runs together peaked at 13.5
-cores over a minute and 20.9 GB, on a machine of 15 cores and 47 GB (record: Release 2.1).
-Every configuration sets ``patience = 2``, which doubles the time-out of every tool that
-the sign-off command starts. When the
+place. At six threads a run's tools took up to 10 cores for a few seconds and up to
+10.7 GB, and the two runs together peaked at 13.5 cores over a minute and 20.9 GB, on a
+machine of 15 cores and 47 GB (record: Release 2.1). Every configuration sets ``patience =
+2``, which doubles the time-out of every tool that the sign-off command starts. When the
 runs have ended, the target checks the final DEFs of all four releases and of release
-2.1's change against their released checksums, runs the own checks and equivalence on the five final layouts one
-after another, and ends with release 2.0's checks and cases on its placed layout. A
-sampler records the load of each run in ``build/signoff/load.tsv`` and prints its summary
-at the end. The target fails when any of these fails. It took 77 minutes in
-release 2.1's second release build (record: Release 2.1).
+2.1's change against their released checksums, runs the own checks and equivalence on
+the five final layouts one after another, and ends with release 2.0's checks and cases on
+its placed layout. A sampler records the load of each run in ``build/signoff/load.tsv``
+and prints its summary at the end. The target fails when any of these fails. It took 72
+minutes in the release build of release 2.1's change, whose runs peaked at 11.6 cores over
+a minute and 16.7 GB (record: Release 2.1, engineering change).
 
 ``make check-release-lp-case`` moves one placed cell of release 2.1's final DEF by a site
 and shows the checksum check refusing it, as ``make check-release-case`` does with release

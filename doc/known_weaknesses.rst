@@ -8,10 +8,11 @@ Checks left out or partial
 --------------------------
 
 - The kit's extra DRC rules are not part of ``make signoff``: a release of over 10,000
-  cells leaves them out, and the four sign-off configurations do the same. They were run
-  by hand on the GDS of every release, release 2.1's in its second release build. The
-  stricter antenna deck of the sign-off command's closing notes ran on the GDS of every
-  release. Neither found anything (release records).
+  cells leaves them out, and the five sign-off configurations do the same. They were run
+  by hand on the GDS of every release, release 2.1's in its second release build and its
+  change's in the change's release build. The stricter antenna deck of the sign-off
+  command's closing notes ran on the GDS of every release and of the change. Neither
+  found anything (release records).
   Density was not checked, so the chip must fill the block and check density.
 - Equivalence is proved in two steps with the let-offs that ``tools/`` describes:
   glitches on clocks and resets are not looked for. The sign-off command's RTL check

@@ -165,6 +165,7 @@ Command                                                                         
 ``make signoff``                                                                71.5 min exit 0, five SIGNOFF PASS
 ``signoff run signoff/srch_lp_fix.toml -j 6 --release``                         31.8 min exit 0, SIGNOFF PASS, 32 checks
 strict antenna deck on the change's GDS (one core)                              13.1 min 0 markers
+kit's extra DRC rules on the change's GDS (two threads)                         59.0 min 0 markers, 862 rules
 =============================================================================== ======== ======================================
 
 ``make signoff`` built every release in 3.3 minutes, ran the five configurations in 58.3
@@ -191,8 +192,9 @@ The release run started after ``make signoff`` and passed the release bars with 
 open. The kit's extra DRC rules ran beside it on the change's GDS of the same build
 (sha256 1d65c1e8…301f), with a scratch configuration that differs from
 ``signoff/srch_lp_fix.toml`` only in its name and ``extra_rules = true``, at two threads
-with ``--only drc``; it had not ended when this record was written. The strict antenna
-deck of the sign-off command's closing notes ran beside them too.
+with ``--only drc``. It took 59.0 minutes and gave ``PASS drc 3 of 3``: 862 rules ran and
+wrote 0 markers. The strict antenna deck of the sign-off command's closing notes ran
+beside them too.
 
 Hand-off views
 --------------

@@ -229,8 +229,12 @@ checksums that ``make signoff`` checks (8faf9c2), and reword the ECO stages' leg
 stop and add the change's cases (c2f8b9e). On the working tree of c2f8b9e the stages of
 releases 1.1, 2.0 and 2.1 and of the change ran again and gave the released final DEFs
 byte for byte, ``make check-fix-case`` refused a moved cell and a buffered port enable,
-and ``make check-eco-case`` passed. No ``make signoff`` ran on a clean export of these
-commits.
+and ``make check-eco-case`` passed. A second ``make signoff`` on a clean export of commit
+3cf062e, the last before this paragraph, took 69.2 minutes and exited 0: five SIGNOFF
+PASS verdicts (``srch_lp-fix`` 24.2 min, ``srch_lp`` 20.7, ``srch`` 20.0, ``srch-eco``
+19.3, ``srch_compact`` 18.2), the five checksums, the change's among them, and the own
+checks and equivalence on every final layout. Its runs peaked at 12.0 cores over a
+minute, 15.5 in one sample, and 16.7 GB.
 
 Continuous integration
 ----------------------

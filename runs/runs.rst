@@ -56,6 +56,8 @@ load, ``srch_lp`` at 3      b738d54 sign-off     0.00      0.00   0.089  0      
 load, ``srch-eco`` at 7     17f1527 sign-off     0.00      0.00   0.073  0         0        62%   750,637
 release 2.1, second build   38f7012 sign-off     0.00      0.00   0.089  0         0        73%   746,165
 2.1 change with record      a4f46c4 sign-off     0.00      0.00   0.089  0         0        73%   746,314
+2.1 change, clean export    ae96c7c sign-off     0.00      0.00   0.089  0         0        73%   746,314
+2.1 change, second build    3cf062e sign-off     0.00      0.00   0.089  0         0        73%   746,314
 =========================== ======= ============ ========= ====== ====== ========= ======== ===== ============
 
 Setup slack was positive in every row from placement on: the worst figures are +0.39 ns
@@ -113,6 +115,8 @@ release build from an export of b738d54. The two load rows are whole sign-off ru
 build of b738d54, side by side with the sampler running, which measured what a run asks of
 the machine at three and seven threads; the second used the configuration of 17f1527, with
 ``patience = 2``. The next row is ``srch_lp`` in the second release build, from an export
-of 38f7012, in which all four configurations passed (record: Release 2.1). The last row
-is the first whole run of release 2.1's engineering change, ``srch_lp-fix``, with the
-record option on the build of a4f46c4 (record: Release 2.1, engineering change).
+of 38f7012, in which all four configurations passed (record: Release 2.1). The last three
+rows are ``srch_lp-fix``, release 2.1's engineering change: its first whole run, with the
+record option on the build of a4f46c4, and its runs in the release build of ae96c7c and
+in a second build of 3cf062e, both from clean exports, in which all five configurations
+passed (record: Release 2.1, engineering change).
